@@ -212,6 +212,7 @@ main reset during an APB read           the read completes; counters are
 access in the first cycle after an      waits with ``pready`` low until the
 APB reset                               internal reset has ended, then
                                         completes normally
+both injectors name one word            both masks are applied (XOR)
 ``IRQ_STATUS`` clear and a new DONE in  DONE stays set
 one cycle
 west beats outside a capture phase      not taken (``tie_ready`` low)

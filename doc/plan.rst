@@ -172,8 +172,9 @@ very different distances from ``z = 1``.
   1,700 steps, so the corner is set to better than 0.1%.
 * Low-pass: ``c1`` and ``c2`` lie in ``[-4, 4)`` with a step of ``2^-21``,
   which holds every stable second-order section, the pass-through section
-  (``b0 = 1``, ``c1 = 2``, ``c2 = -1``) included. At ``fs / 1,000`` the loop
-  gain is about 3.9e-5, or 83 steps.
+  (``b0 = 1``, ``c1 = 2``, ``c2 = -1``) included. Corners from ``fs / 100``
+  upwards are held within 0.05 dB of the prototype. At ``fs / 1,000`` the loop
+  gain is only about 83 steps and the response is off by about 0.06 dB.
 * The low-pass numerator is scaled by ``2^S``, so a narrow low-pass with
   ``b0`` near 1e-4 still has 15 significant bits.
 
@@ -190,7 +191,7 @@ about ``2^-6 / sqrt(12)``, or 0.005 LSB rms, at the output.
 The noise budget is 0.30 LSB rms for the difference between the lane output
 ``z[n]`` and a double-precision evaluation of the same quantized coefficients
 before its final rounding. The output rounding alone gives 0.289 LSB rms.
-Without the error feedback the same record gives several LSB rms, which the
+Without the error feedback the same records give 13 to 77 LSB rms, which the
 reference model's own test shows.
 
 Start of a segment
