@@ -55,8 +55,11 @@ Software writes the configuration registers and then ``CTRL`` with
 2. Filter phase (``FILTER`` = 1). The stored record is filtered with the
    configuration copied at START and leaves on the east streams.
 3. Done. When the last beat and the last window result have been taken by the
-   sinks, the run is done, ``BUSY`` clears, ``IRQ_STATUS.DONE`` is set and the
-   counters are updated.
+   sinks (for a capture-only run, when the last beat has been written), the
+   run is done. ``IRQ_STATUS.DONE`` is set and the counters are updated when
+   the APB side sees the acknowledge, and ``BUSY`` clears about three ``pclk``
+   periods later, when the handshake has returned to rest. A START before
+   that is refused, so software waits for ``BUSY`` to clear.
 
 A filter-only run filters the record left by the last capture, so one record
 can be filtered again with another configuration. After a reset the banks
@@ -128,7 +131,7 @@ access then waits until the reset has ended.
 * a write to ``CTRL`` with ``START`` = 1 while ``BUSY`` is set, while the main
   domain is in reset (``STATUS.MAIN_RESET``), or with neither ``CAPTURE`` nor
   ``FILTER`` set;
-* a ``WARMUP`` value above 8,192;
+* a ``WARMUP`` write whose ``pwdata`` is above 8,192;
 * a write to a read-only register, and any access to an address not listed
   (reads then return 0).
 
@@ -160,10 +163,11 @@ offset  name            access fields
 0x060   ``INJ1_WORD``   RW     as ``INJ0_WORD``
 0x064   ``INJ1_MASK_LO``RW     as ``INJ0_MASK_LO``
 0x068   ``INJ1_MASK_HI``RW     as ``INJ0_MASK_HI``
-0x070   ``CORRECTED``   RO     reads corrected in the last filter phase
-0x074   ``UNCORRECTED`` RO     uncorrectable reads in the last filter phase
-0x078   ``RUN_CYCLES``  RO     ``clk`` cycles from start to done of the last
-                               run, saturating
+0x070   ``CORRECTED``   RO     reads corrected in the last run
+0x074   ``UNCORRECTED`` RO     uncorrectable reads in the last run
+0x078   ``RUN_CYCLES``  RO     ``clk`` cycles of the last run, from the
+                               cycle after the start pulse to the done
+                               pulse, saturating
 ======= =============== ====== ===============================================
 
 Unused bits read 0. The coefficient registers read back bits 23:0 with 31:24
@@ -180,8 +184,11 @@ During a capture phase, when word ``w`` equal to an enabled ``INJx_WORD`` is
 written, its 39-bit codeword is XORed with ``INJx_MASK`` before it is stored.
 One inverted bit is corrected on every read of that word, two give an
 uncorrectable read whose data bits are passed on as read (doc/plan.rst,
-SEC-DED code). Every read counts, so a word read as another segment's warm-up
-counts twice as often as a word that is not.
+SEC-DED code). Every read counts. A filter phase makes ``16 * (8192 + W)``
+reads: one for each sample that a segment reads, warm-up included. A word is
+therefore read once for each of its two samples by its own segment, once more
+for each of its samples that lie in the next segment's warm-up, and word 0 is
+read ``W`` more times by segment 0's clamped warm-up.
 
 Where requests meet
 -------------------
@@ -211,11 +218,16 @@ main reset during an APB read           the read completes; counters are
                                         ``pclk`` copies and keep their values
 access in the first cycle after an      waits with ``pready`` low until the
 APB reset                               internal reset has ended, then
-                                        completes normally
+                                        completes normally; a START is
+                                        refused until ``STATUS.MAIN_RESET``
+                                        clears
 both injectors name one word            both masks are applied (XOR)
 ``IRQ_STATUS`` clear and a new DONE in  DONE stays set
 one cycle
 west beats outside a capture phase      not taken (``tie_ready`` low)
+reset while a stream transfer is        the transfer may be withdrawn
+offered                                 (valid falls) within the reset
+                                        latency of doc/plan.rst
 ``win_ready`` low for long              ``ftie`` pauses once the result FIFO
                                         is full; both resume when it drains
 ======================================= =====================================

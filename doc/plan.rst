@@ -14,8 +14,8 @@ and a 100 MHz APB clock ``pclk``.
 
 The ports, registers and stream formats are given in the interface
 specification (doc/interface.rst). This document gives the architecture, the
-arithmetic, clocking and resets, the floorplan, the power grid and the bus
-plan.
+arithmetic, the latency budget, clocking and resets. The floorplan, pin order,
+power grid and bus plan are in the physical design notes (doc/physical.rst).
 
 Units
 -----
@@ -42,7 +42,11 @@ unit                function
 =================== ============================================================
 
 The lane count ``LANES`` is a parameter of the top, planned at 2. The
-schedule, the east packing and the latency budget below are drawn for 2.
+schedule, the east packing and the latency budget below are drawn for 2, and
+the design supports that value only. At 1 the east beat of eight words would
+gather over eight cycles and slot 0 would miss the latency bound; at 3 the
+second round would fill one lane. Either value needs its own schedule, packing
+and latency budget, reviewed before the parameter moves.
 
 Record layout
 -------------
@@ -167,7 +171,7 @@ very different distances from ``z = 1``.
 
 * High-pass: ``c1`` and ``c2`` lie in ``[-2^-7, 2^-7)`` with a step of
   ``2^-30``. A second-order Butterworth high-pass has ``c1`` near
-  ``sqrt(2) * 2 pi fc / fs``, so corners up to about ``fs / 1,100`` fit. At
+  ``sqrt(2) * 2 pi fc / fs``, so corners up to ``fs / 1,137`` fit. At
   ``fs / 5,000`` the loop gain ``1 + a1 + a2 = c1 + c2`` is about 1.6e-6, or
   1,700 steps, so the corner is set to better than 0.1%.
 * Low-pass: ``c1`` and ``c2`` lie in ``[-4, 4)`` with a step of ``2^-21``,
@@ -190,7 +194,7 @@ about ``2^-6 / sqrt(12)``, or 0.005 LSB rms, at the output.
 
 The noise budget is 0.30 LSB rms for the difference between the lane output
 ``z[n]`` and a double-precision evaluation of the same quantized coefficients
-before its final rounding. The output rounding alone gives 0.289 LSB rms.
+before its final rounding, on records whose output does not saturate. The output rounding alone gives 0.289 LSB rms.
 Without the error feedback the same records give 13 to 77 LSB rms, which the
 reference model's own test shows.
 
@@ -204,6 +208,37 @@ zero: ``X2``, ``Y2`` and ``R2`` of the two earlier steps are 0. A record
 offset therefore starts no transient.
 
 Warm-up samples (``n < 0``) are filtered and then dropped at the lane output.
+
+Latency budget
+--------------
+
+The latency is counted in rising edges of ``clk``, from the edge at which the
+SRAM takes the read address (E1) to the edge at which the sample is
+transferred at the east port with ``ftie_ready`` high. The bound is 22.
+
+========== ===========================================================
+edge       register
+========== ===========================================================
+E0         bank input register at the macro pins
+E1         SRAM read
+E2         read capture in the channel, with the 2:1 pair mux
+E3         column register, 2:1 of the north and south pairs
+E4         band station
+E5         lane select register
+E6         SEC-DED decode and half select
+E7 to E10  section 1, four stages
+E11 to E14 section 2, four stages
+E15        output rounding and saturation, lane output register
+E16        east station
+E17 to E20 packer, slot 0 waits for slot 3
+E21        FIFO output register at the port
+E22        transfer of slot 0
+========== ===========================================================
+
+Slot ``j`` reaches the packer ``j`` cycles after slot 0, so the latency is 21,
+20, 19 and 18 cycles for slots 0 to 3, the same for every lane. One cycle is
+spare. Under back-pressure a sample also waits in the FIFO, and the bound does
+not apply.
 
 Window reducer
 --------------
@@ -241,6 +276,20 @@ first-sample tag.
   run is done and falls when ``req`` is seen low. The rest state
   ``req = ack = 0`` is the reset state of both sides. ``BUSY = req | ack``
   (as seen in pclk), so a new START waits for the whole handshake.
+* ``STATUS.MAIN_RESET`` reads 1 while the APB domain is in reset, because an
+  APB reset also holds the main domain. After an APB reset it stays 1 until
+  the main domain has left its reset and that has been synchronized back,
+  about three ``pclk`` periods, and START is refused until then.
+* A run ends either with ``DONE`` (``ack`` seen while ``req`` is high) or with
+  ``ABORTED`` (``MAIN_RESET`` seen while ``req`` is high), never both. A main
+  reset within about three ``pclk`` periods of the end of a run may give
+  either.
+* The counters in the main domain are cleared at START and not by reset, so
+  they are stable whenever the APB side copies them.
+* A reset reaches the ports within four ``clk`` cycles of ``rst_n`` falling,
+  and within three ``pclk`` periods and four ``clk`` cycles of ``presetn``
+  falling. A transfer offered at that time may be withdrawn without taking
+  place.
 * While a domain's reset is asserted, every clock gate in it is forced open,
   so control flops behind a gate are reset too.
 
