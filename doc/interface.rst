@@ -137,38 +137,38 @@ access then waits until the reset has ended.
 
 All registers reset to 0 on the APB reset, except as stated.
 
-======= =============== ====== ===============================================
-offset  name            access fields
-======= =============== ====== ===============================================
-0x000   ``ID``          RO     31:16 ``0x4A54``, 15:8 version 1, 7:0 ``LANES``
-0x004   ``CTRL``        RW     0 ``START`` (write 1, reads 0), 1 ``CAPTURE``,
-                               2 ``FILTER``
-0x008   ``STATUS``      RO     0 ``BUSY``, 1 ``ABORTED``, 2 ``MAIN_RESET``
-0x00C   ``IRQ_STATUS``  W1C    0 ``DONE``
-0x010   ``IRQ_ENABLE``  RW     0 ``DONE``
-0x014   ``WARMUP``      RW     13:0 ``W``, 0 to 8,192
-0x018   ``WINDOW``      RW     1:0 ``log2(N / 1024)``
-0x020   ``HP_B0``       RW     23:0 signed
-0x024   ``HP_C1``       RW     23:0 signed
-0x028   ``HP_C2``       RW     23:0 signed
-0x030   ``LP_B0``       RW     23:0 signed
-0x034   ``LP_B1``       RW     23:0 signed
-0x038   ``LP_B2``       RW     23:0 signed
-0x03C   ``LP_C1``       RW     23:0 signed
-0x040   ``LP_C2``       RW     23:0 signed
-0x044   ``LP_SHIFT``    RW     3:0 ``S``
-0x050   ``INJ0_WORD``   RW     15:0 word address ``w``, 31 enable
-0x054   ``INJ0_MASK_LO``RW     31:0 codeword bits 31:0 to invert
-0x058   ``INJ0_MASK_HI``RW     6:0 codeword bits 38:32 to invert
-0x060   ``INJ1_WORD``   RW     as ``INJ0_WORD``
-0x064   ``INJ1_MASK_LO``RW     as ``INJ0_MASK_LO``
-0x068   ``INJ1_MASK_HI``RW     as ``INJ0_MASK_HI``
-0x070   ``CORRECTED``   RO     reads corrected in the last run
-0x074   ``UNCORRECTED`` RO     uncorrectable reads in the last run
-0x078   ``RUN_CYCLES``  RO     ``clk`` cycles of the last run, from the
-                               cycle after the start pulse to the done
-                               pulse, saturating
-======= =============== ====== ===============================================
+======= ================ ====== ===============================================
+offset  name             access fields
+======= ================ ====== ===============================================
+0x000   ``ID``           RO     31:16 ``0x4A54``, 15:8 version 1, 7:0 ``LANES``
+0x004   ``CTRL``         RW     0 ``START`` (write 1, reads 0), 1 ``CAPTURE``,
+                                2 ``FILTER``
+0x008   ``STATUS``       RO     0 ``BUSY``, 1 ``ABORTED``, 2 ``MAIN_RESET``
+0x00C   ``IRQ_STATUS``   W1C    0 ``DONE``
+0x010   ``IRQ_ENABLE``   RW     0 ``DONE``
+0x014   ``WARMUP``       RW     13:0 ``W``, 0 to 8,192
+0x018   ``WINDOW``       RW     1:0 ``log2(N / 1024)``
+0x020   ``HP_B0``        RW     23:0 signed
+0x024   ``HP_C1``        RW     23:0 signed
+0x028   ``HP_C2``        RW     23:0 signed
+0x030   ``LP_B0``        RW     23:0 signed
+0x034   ``LP_B1``        RW     23:0 signed
+0x038   ``LP_B2``        RW     23:0 signed
+0x03C   ``LP_C1``        RW     23:0 signed
+0x040   ``LP_C2``        RW     23:0 signed
+0x044   ``LP_SHIFT``     RW     3:0 ``S``
+0x050   ``INJ0_WORD``    RW     15:0 word address ``w``, 31 enable
+0x054   ``INJ0_MASK_LO`` RW     31:0 codeword bits 31:0 to invert
+0x058   ``INJ0_MASK_HI`` RW     6:0 codeword bits 38:32 to invert
+0x060   ``INJ1_WORD``    RW     as ``INJ0_WORD``
+0x064   ``INJ1_MASK_LO`` RW     as ``INJ0_MASK_LO``
+0x068   ``INJ1_MASK_HI`` RW     as ``INJ0_MASK_HI``
+0x070   ``CORRECTED``    RO     reads corrected in the last run
+0x074   ``UNCORRECTED``  RO     uncorrectable reads in the last run
+0x078   ``RUN_CYCLES``   RO     ``clk`` cycles of the last run, from the
+                                cycle after the start pulse to the done
+                                pulse, saturating
+======= ================ ====== ===============================================
 
 Unused bits read 0. The coefficient registers read back bits 23:0 with 31:24
 zero. ``irq`` is ``IRQ_STATUS.DONE & IRQ_ENABLE.DONE``.
