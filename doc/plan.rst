@@ -137,7 +137,7 @@ any loaded ``b0``.
          - HP_C1 * Y1[n-1] - HP_C2 * Y1[n-2]
          + 2 R1[n-1] - R1[n-2]
    Y1[n] = sat24(floor((V1[n] + 2^29) / 2^30))
-   R1[n] = V1[n] - Y1[n] * 2^30, or 0 if Y1[n] saturated
+   R1[n] = V1[n] - Y1[n] * 2^30, or 0 if Y1[n] was clipped by sat24
 
 ``V1`` has 36 fraction bits and fits in 57 bits. ``R1`` lies in
 ``[-2^29, 2^29)``.
@@ -158,10 +158,13 @@ The input is the high-pass state, ``X2[n] = Y1[n]``.
          - LP_C1 * Y2[n-1] - LP_C2 * Y2[n-2]
          + 2 R2[n-1] - R2[n-2]
    Y2[n] = sat24(floor((V2[n] + 2^20) / 2^21))
-   R2[n] = V2[n] - Y2[n] * 2^21, or 0 if Y2[n] saturated
+   R2[n] = V2[n] - Y2[n] * 2^21, or 0 if Y2[n] was clipped by sat24
    z[n]  = sat16(floor((Y2[n] + 32) / 64))
 
-``V2`` has 27 fraction bits and fits in 50 bits.
+``V2`` has 27 fraction bits and fits in 50 bits. Because ``b0 X2[n]`` must
+join the loop's first stage, the loop carries ``2^S`` times ``V2`` (64 bits)
+and the floor by ``2^S`` becomes a truncation of the low ``S`` bits at the
+rounding step. The result is the same.
 
 Coefficient ranges
 ~~~~~~~~~~~~~~~~~~
