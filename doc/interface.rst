@@ -103,10 +103,12 @@ The sequencer issues a sample index only when both east FIFOs hold room for
 everything in flight. A lane never stalls and no sample is lost: back-pressure
 on either stream pauses the whole filter phase at an index boundary. The two
 streams share this credit, so a sink that holds ``win_ready`` low also stops
-``ftie`` once the result FIFO is full. The result FIFO holds 16 results, two
-window-end bursts, so ``ftie`` keeps flowing while ``win_ready`` is low for up
-to one window. With both sinks always ready the filter phase takes
-``8 * (8192 + W)`` cycles plus the pipeline fill.
+``ftie`` once the result FIFO is full. The filtered FIFO holds 8 beats and the
+result FIFO 16 results, each behind its port register. Because the result FIFO
+holds two window-end bursts, ``ftie`` keeps flowing for at least one whole
+window (and at most two) while ``win_ready`` is low. With both sinks always
+ready the filter phase takes ``8 * (8192 + W)`` cycles plus the pipeline
+fill.
 
 Latency
 ~~~~~~~
