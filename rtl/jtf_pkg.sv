@@ -6,6 +6,7 @@ package jtf_pkg;
   localparam int CODE_W = 39;
   localparam int BANKS = 32;
   localparam int BANK_ADDR_W = 11;
+  localparam int COLUMNS = BANKS / 4;
   localparam int SEGMENTS = 16;
   localparam int SEGMENT_LEN = 8192;
   localparam int WARMUP_MAX = 8192;
