@@ -170,18 +170,16 @@ module jtf_east #(
     end
   end
 
-`ifndef SYNTHESIS
   // CHECKS
-  lanes_in_step: assert property (@(posedge clk) disable iff (rst)
+  lanes_in_step: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     lane_tag[LANES-1].valid == lane_tag[0].valid && (!lane_tag[0].valid || lane_tag[LANES-1].slot == lane_tag[0].slot));
-  result_spacing: assert property (@(posedge clk) disable iff (rst)
+  result_spacing: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     |(result_valid & result_held & ~(LANES'(result_write) << write_lane)) == 1'b0);
-  beats_within_room: assert property (@(posedge clk) disable iff (rst)
+  beats_within_room: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     beats_reserved <= BEAT_COUNT_W'(BEAT_ROOM) && !(beats_reserved == '0 && ftie_valid));
-  results_within_room: assert property (@(posedge clk) disable iff (rst)
+  results_within_room: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     results_reserved <= RESULT_COUNT_W'(RESULT_ROOM) && !(results_reserved == '0 && win_valid));
-  issue_with_credit: assert property (@(posedge clk) disable iff (rst)
+  issue_with_credit: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     issue |-> credit);
-`endif
 
 endmodule

@@ -83,10 +83,8 @@ module jtf_fifo #(
     out_data <= storage[read_pointer[POINTER_W-1:0]];
   end
 
-`ifndef SYNTHESIS
   // CHECKS
-  no_overflow: assert property (@(posedge clk) disable iff (rst)
+  no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     write |-> !full || load);
-`endif
 
 endmodule

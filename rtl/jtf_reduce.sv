@@ -325,14 +325,12 @@ module jtf_reduce (
     result_data[63:48] <= held_max[root_slot];
   end
 
-`ifndef SYNTHESIS
   // CHECKS
-  no_overwrite: assert property (@(posedge clk) disable iff (rst)
+  no_overwrite: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     closes |-> !waiting[slot] && !(root_active && root_slot == slot));
-  no_early_start: assert property (@(posedge clk) disable iff (rst)
+  no_early_start: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     root_start |-> !root_busy);
-  square_bit_one: assert property (@(posedge clk) disable iff (rst)
+  square_bit_one: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     input_valid |-> !high_product[1] && !low_product[1]);
-`endif
 
 endmodule

@@ -60,14 +60,12 @@ module jtf_xbar #(
       end
     end
 
-`ifndef SYNTHESIS
     always_ff @(posedge clk) begin
-      if (!rst) begin
+      if (rst === 1'b0) begin
         assert ($onehot0(hit))
         else $error("column %0d serves lanes %b in one cycle", column, hit);
       end
     end
-`endif
 
     // COLUMN CONTROL
     always_ff @(posedge clk) begin
