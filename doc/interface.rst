@@ -56,10 +56,10 @@ Software writes the configuration registers and then ``CTRL`` with
    configuration copied at START and leaves on the east streams.
 3. Done. When the last beat and the last window result have been taken by the
    sinks (for a capture-only run, when the last beat has been written), the
-   run is done. ``IRQ_STATUS.DONE`` is set and the counters are updated when
-   the APB side sees the acknowledge, and ``BUSY`` clears about three ``pclk``
-   periods later, when the handshake has returned to rest. A START before
-   that is refused, so software waits for ``BUSY`` to clear.
+   run is done. ``IRQ_STATUS.DONE`` is set, the counters are updated and
+   ``BUSY`` clears at one ``pclk`` edge, when the handshake has returned to
+   rest, two to three ``pclk`` periods after the acknowledge is first seen.
+   A START from the interrupt handler is therefore accepted.
 
 A filter-only run filters the record left by the last capture, so one record
 can be filtered again with another configuration. After a reset the banks

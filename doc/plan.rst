@@ -283,10 +283,11 @@ first-sample tag.
   APB reset also holds the main domain. After an APB reset it stays 1 until
   the main domain has left its reset and that has been synchronized back,
   about three ``pclk`` periods, and START is refused until then.
-* A run ends either with ``DONE`` (``ack`` seen while ``req`` is high) or with
-  ``ABORTED`` (``MAIN_RESET`` seen while ``req`` is high), never both. A main
-  reset within about three ``pclk`` periods of the end of a run may give
-  either.
+* A run ends either with ``DONE`` or with ``ABORTED`` (``MAIN_RESET`` seen
+  while ``req`` is still high), never both. ``DONE``, the counter copies and
+  the fall of ``BUSY`` happen at one ``pclk`` edge, when the handshake is back
+  at rest. A main reset within about three ``pclk`` periods of the end of a
+  run may give either outcome.
 * The counters in the main domain are cleared at START and not by reset, so
   they are stable whenever the APB side copies them.
 * A reset reaches the ports within four ``clk`` cycles of ``rst_n`` falling,

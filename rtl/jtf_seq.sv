@@ -309,20 +309,21 @@ module jtf_seq #(
     if (rst) begin
       corrected_seen <= '0;
       uncorrectable_seen <= '0;
-      corrected_total <= '0;
-      uncorrected_total <= '0;
-      run_cycles <= '0;
     end
-    else if (accept_start) begin
-      corrected_seen <= '0;
-      uncorrectable_seen <= '0;
+    else begin
+      corrected_seen <= corrected;
+      uncorrectable_seen <= uncorrectable;
+    end
+  end
+
+  // The totals are cleared by a start and never by reset, so they stay stable while the APB side copies them
+  always_ff @(posedge clk) begin
+    if (accept_start) begin
       corrected_total <= '0;
       uncorrected_total <= '0;
       run_cycles <= 32'd1;
     end
     else begin
-      corrected_seen <= corrected;
-      uncorrectable_seen <= uncorrectable;
       if (filter_active) begin
         corrected_total <= corrected_total + ERROR_COUNT_W'($countones(corrected_seen));
         uncorrected_total <= uncorrected_total + ERROR_COUNT_W'($countones(uncorrectable_seen));
