@@ -1,0 +1,63 @@
+include tools/tools.mk
+include flow/flow.mk
+
+.DEFAULT_GOAL := synth
+.DELETE_ON_ERROR:
+.PHONY: synth early FORCE
+FORCE:
+
+# DESIGN
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FUNC_SDC := constraints/jtf_func.sdc
+SHIFT_SDC := constraints/jtf_shift.sdc
+SIGNOFF_CONFIG := signoff/jtf.toml
+SIGNOFF_THREADS := 4
+
+# CONTENT STAMPS
+# $(call stamp,FILES,SETTINGS) rewrites $@ only when the hash of the files and settings changes,
+# so a target that depends on the stamp reruns on content and never on dates.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# SYNTHESIS
+SYNTH_DIR := $(JTF_BUILD)/synth
+SYNTH_INPUTS = $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(SLOW_LIBS) $(CELL_LEFS) \
+  $(TECH_LEF) $(SRAM_LEF)
+
+$(SYNTH_DIR)/inputs.sha: FORCE
+	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_VERSION) $(SYNTH_THREADS))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
+	@echo "synthesis"
+	@rm -rf $(SYNTH_DIR)/stages
+	@$(SYNTH) $(SYNTH_DIR) $(FUNC_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || \
+	  { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@cat $(SYNTH_DIR)/summary.txt
+
+synth: $(SYNTH_NETLIST)
+
+# EARLY SIGN-OFF
+# Constraints are judged on the placed design once the layout flow places it, else on the netlist.
+ifneq ($(wildcard flow/detail_place.tcl),)
+EARLY_INPUT := $(PLACED_DEF)
+EARLY_PREREQUISITE := $(JTF_BUILD)/detail_place/jtf.odb
+else
+EARLY_INPUT := $(SYNTH_NETLIST)
+EARLY_PREREQUISITE := $(SYNTH_NETLIST)
+endif
+EARLY_DIR := $(JTF_BUILD)/early
+
+EARLY_INPUTS = $(EARLY_INPUT) $(FUNC_SDC) $(SHIFT_SDC) $(SIGNOFF_CONFIG) signoff/jtf.limits.toml design.json \
+  $(wildcard signoff/pending)
+
+$(EARLY_DIR)/inputs.sha: $(EARLY_PREREQUISITE) FORCE
+	$(call stamp,$(EARLY_INPUTS),$(EARLY_INPUT))
+
+$(EARLY_DIR)/report.json: $(EARLY_DIR)/inputs.sha
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --early $(EARLY_INPUT) --out $(EARLY_DIR)/signoff
+	@cp $(EARLY_DIR)/signoff/report.json $@
+
+early: $(EARLY_DIR)/report.json
