@@ -212,6 +212,34 @@ offset therefore starts no transient.
 
 Warm-up samples (``n < 0``) are filtered and then dropped at the lane output.
 
+Port budgets
+------------
+
+The specification's limits fix the west input budget (360 ps), the east
+output budget (400 ps) and the APB budget (40% of the ``pclk`` period). The
+rest is derived here and set in the constraints.
+
+* ``tie_ready`` leaves 440 ps outside. The edge-timing block abuts on the west
+  and takes the ready straight into its read enable, so it needs a little more
+  than its own 360 ps launch budget.
+* ``ftie_ready`` and ``win_ready`` arrive 400 ps into the cycle, the same
+  budget as the outputs, because they come from the memory controller that the
+  outputs go to.
+* Inputs are driven by a ``BUFx2`` cell, the clocks by a ``BUFx4``. The loads
+  are 4 fF on the west (an abutting block), 20 fF on the east (the longer route
+  to the memory controller) and 10 fF on the north.
+* Both resets are asynchronous and enter two-flop synchronizers. Their paths
+  from the pins are bounded by one ``clk`` period, so the minimum reset length
+  counts from the pins.
+* ``scan_en`` is static in functional operation and changes only between shift
+  cycles, so its buffer tree is bounded by 6 ns, the 60% of the 10 ns shift
+  period that the tester leaves.
+* Scan chain ports keep 40% of their chain's period outside in both modes.
+  Chains 0 to 14 hold ``clk`` flops and chain 15 the ``pclk`` flops.
+* Paths between ``clk`` and ``pclk`` end in two-flop synchronizers or in
+  registers that load two or more capturing edges after the synchronized
+  level, so they are bounded by one ``clk`` period with no hold check.
+
 Latency budget
 --------------
 
