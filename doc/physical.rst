@@ -1,0 +1,276 @@
+Spiraea-JTF physical design
+===========================
+
+The block is one flat square of ASAP7 logic around 32 record banks. The
+banks stand in a north row and a south row of 16, flush with the core's top
+and bottom edges, and the logic lives in the central band between the rows
+and in the pin channels between facing banks. Data enters at the west edge,
+is written up and down the channels, is read back down the channels into the
+band, crosses the band to the lanes and leaves at the east edge. APB, clocks,
+resets and scan come in from the north.
+
+The layout flow scripts are in ``flow/``, one per stage. The sizes below are
+set in ``flow/flow.mk``, except the strap widths and pitches, which stand in
+the power grid script. Figures of placed runs are in ``runs/``.
+
+Floorplan
+---------
+
+Sizes
+~~~~~
+
+The bank is the ``fakeram7_2048x39`` view, 20.33 um wide and 166.6 um tall.
+Its timing view is typical only, so every figure that depends on the SRAM's
+timing is an estimate.
+
+=============================== ================================ ============
+quantity                        derivation                       value
+=============================== ================================ ============
+bank area                       32 x 20.33 x 166.6 um            108,383 um2
+logic area at synthesis         first full netlist, 64,485 cells 10,635 um2
+core side at 63%                sqrt((108,383 + 10,635) / 0.63)  434.65 um
+core side on the grid           multiple of 1.08 um              434.16 um
+starting utilization            119,018 / 434.16^2               63.1%
+core margin                     8 rows                           2.16 um
+die side                        434.16 + 2 x 2.16 um             438.48 um
+pin channel                     (434.16 - 16 x 20.33) / 8        13.61 um
+central band                    434.16 - 2 x 166.6               100.96 um
+=============================== ================================ ============
+
+The core side is a multiple of 1.08 um, so that it holds whole rows (0.27 um)
+and the eight channels come out whole in database units (1 nm). Of the two
+neighbours of 434.65 um, 434.16 um (63.1%) is nearer the target than
+435.24 um (62.8%). The outline is fixed at RTL freeze.
+
+Starting utilization counts the cells of the synthesized netlist and the
+banks over the core area. The scan swap, taps and repair add about one point:
+the placed design of run place-7 stands at 64.1%.
+
+Banks
+~~~~~
+
+The LEF puts every signal pin of the bank on its left edge on M4, with the
+read data in the lowest 68 um, then write data, address, enables and the
+clock at the top. The flow reads these positions from the LEF and derives each
+bank's orientation from two rules: the pins face the channel between the pair,
+and the read data faces the band.
+
+Column ``q`` (0 to 7, west to east) holds quad ``q``. Its north pair holds
+banks ``4q`` and ``4q+1``, its south pair ``4q+2`` and ``4q+3``, so a column's
+four banks share one read station at the foot of its channels.
+
+====== ============== ============ ===========================================
+bank   row and side   orientation  pins and read data
+====== ============== ============ ===========================================
+4q     north, west    MY           pins east, read data at the bottom
+4q+1   north, east    R0           pins west, read data at the bottom
+4q+2   south, west    R180         pins east, read data at the top
+4q+3   south, east    MX           pins west, read data at the top
+====== ============== ============ ===========================================
+
+Bank ``4q`` of column ``q`` starts at ``x = core left + q (2 x 20.33 + channel)``
+and bank ``4q+1`` one bank width and one channel further east. Back-to-back
+banks of neighbouring columns abut, and the end banks are flush with the
+core's west and east edges. The M4 track grid does not line up with the pins
+when a row is exactly flush with the core edge, so each row is moved inward by
+less than one M4 pitch (48 nm), which puts every bank pin on a track.
+
+Keep-outs and taps
+~~~~~~~~~~~~~~~~~~
+
+* A halo of 1.08 um around every bank keeps rows away from the macro edge and
+  leaves the M4 pins free for access.
+* During global placement a partial blockage at 30% density covers each
+  channel. It keeps the general logic in the band and leaves room for the
+  bank input registers, which are placed beside their pins beforehand, and
+  for hold buffers later. The blockages are removed after global placement,
+  because the legality check takes them as hard blockages over the channel
+  taps.
+* Taps are placed every 25 um along each row, and each row piece gets a tap
+  cell as its end cap at both ends. The channel rows are 11.45 um wide, so no
+  cell in them is farther than that from a tap, well inside the 30 um rule.
+  The taps stage fails if any row piece is left without a tap.
+
+Pin order
+---------
+
+Every pin is fixed by the floorplan script in the order below. Side pins are
+on M4 and north pins on M5, all on tracks.
+
+West edge, centred on the middle of the band, 0.48 um apart (10 M4 tracks),
+south to north:
+
+============================= =================================================
+pins                          use
+============================= =================================================
+``tie_data[0]`` to ``[127]``  record beat, sample 0 lowest
+``tie_valid``, ``tie_ready``  handshake, above the data
+============================= =================================================
+
+East edge, centred on the middle of the band, 0.48 um apart, south to north:
+
+=============================== ===============================================
+pins                            use
+=============================== ===============================================
+``win_data[0]`` to ``[63]``     window result
+``win_valid``, ``win_ready``    result handshake
+``ftie_data[0]`` to ``[127]``   filtered beat
+``ftie_valid``, ``ftie_ready``  beat handshake
+=============================== ===============================================
+
+North edge, 0.192 um apart (4 M5 tracks). One group sits at the middle of the
+die, west to east: ``scan_in[15]``, ``scan_out[15]``, ``pclk``, ``presetn``,
+``paddr[0]`` to ``[11]``, ``psel``, ``penable``, ``pwrite``, ``pwdata[0]`` to
+``[31]``, ``prdata[0]`` to ``[31]``, ``pready``, ``pslverr``, ``irq``,
+``clk``, ``rst_n``, ``scan_en``. The pair ``scan_in[k]``, ``scan_out[k]`` of
+each clk chain (0 to 14) sits above the middle of the fifteenth of the die
+that the chain covers. The pair that would fall inside the group is moved just
+beside it.
+
+Power grid
+----------
+
+================ ========== ========= ========== ============ ================
+layer            role       direction width (um) pitch (um)   connects to
+================ ========== ========= ========== ============ ================
+M1, M2           rails      H         0.018      0.54         cell rows
+M5               straps     V         0.12       2.7          M2, bank M4 pins
+M6               straps     H         0.288      5.4          M5
+M7               straps     V         0.544      10.8         M6
+M8               mesh       H         1.6        8.0          M7
+M9               mesh, pins V         1.6        8.0          M8
+================ ========== ========= ========== ============ ================
+
+* VDD and VSS alternate within each pitch. The M5 to M7 straps run over
+  logic and banks alike. Over a bank, the M5 straps cross its M4 supply
+  stripes and are joined to them at every crossing, about 870 vias per net
+  and bank.
+* The straps take about 14% of the M5 tracks and 12 to 14% of the M6 and M7
+  tracks. M8 and M9 carry no signals. The M5 pitch is half that of M6,
+  because the rails' drop between via stacks set the worst drop (run
+  place-7).
+* The via arrays between M6 and M7 use a cut pitch of 78 nm and those between
+  M8 and M9 one of 114 nm, because the default arrays break the V6 and V8
+  spacing rules.
+
+Feed points
+~~~~~~~~~~~
+
+The chip feeds the block from its bump array through the M9 straps. We plan
+bumps on a 25 um checkerboard over the die, VDD and VSS alternating, so that
+the bumps of one rail stand 50 um apart along x and y. The lattice starts
+19.24 um from the die's corner, which centres its 17 x 17 sites on the die.
+Each bump has a 16 um pad, which covers two M9 straps of its own rail (one
+every 8 um). The feed points for the IR-drop analysis are therefore the
+centrelines of those straps at the bump's height: 274 points on VDD and 270
+on VSS.
+
+The power budget behind this choice:
+
+* The 32 banks are counted at 5 mW each, 160 mW in all.
+* The placed logic drew 56 mW at the typical corner with a toggle rate of 0.1
+  and no clock tree. Allowing for the tree, we take 100 mW.
+* That gives about 260 mW, 1.4 W/mm2 over the core, and 0.37 A per rail.
+
+At 1.6 W/mm2 and a 50 um bump pitch, feeding a single point per bump has read
+about 2.7% of drop on ASAP7 grids, and feeding the straps under a 16 um pad
+about 1.3%. We keep the second arrangement.
+
+A static analysis of the placed design with these feed points (run place-7)
+drew 116 mW at the typical corner, with a toggle rate of 0.1, the SRAM's own
+power model and no clock tree. The worst drop was 6.0 mV on VDD and 5.9 mV on
+VSS (0.85%), at a cluster of clock gates. Scaled to the 260 mW budget that is
+about 1.9%, inside the 3% (21 mV) limit of each rail. The figure is an
+estimate until the routed layout is analysed with the workload's activity.
+
+Clock structure plan
+--------------------
+
+The tree is built in the clock tree stage. The floorplan fixes where its
+sources and loads are.
+
+* ``clk`` enters at the middle of the north edge, above the back-to-back banks
+  of columns 3 and 4, and reaches the band over the north row. The trunk runs
+  down over the banks on M7 to the middle of the band and splits along the
+  band on M6, east and west.
+* Each column's clock gates (``u_port_gate``, ``u_sram_gate`` and
+  ``u_station_gate`` under ``u_xbar``) sit in the middle of the band under
+  their column (column 0's under column 1 in run place-7), and their branches
+  run up and down the channels on M5 and M7. The SRAM clock pins are at the
+  far ends of the channels, about 200 um from the gates, next to the address
+  pins and the bank input registers.
+* The SRAM clock must reach the bank about 25 to 45 ps before the bank input
+  registers, which gives the hold margin at the SRAM inputs (50 ps, derated)
+  without thousands of delay buffers. The tree is therefore built with the
+  SRAM clock pins left out, and each column's SRAM gate branch is joined
+  afterwards one buffer level nearer the root than the register branch.
+* Each lane has one clock gate with about 4,200 registers behind it, and the
+  tree builder must split that branch into clusters.
+* Clock wires are estimated with M5's resistance and are routed on M4 to M7,
+  with double width and spacing on the trunk.
+* ``pclk`` drives about 430 registers of the APB register file and gets a
+  small tree of its own.
+
+Scan
+----
+
+Every flop of the netlist is a ``DFFHQN`` type, and the scan swap stage
+replaces each one by the ``SDFH`` cell of the same size and threshold under the
+same name. The chains are stitched after global placement:
+
+* chains 0 to 14 hold the ``clk`` flops, split by x position into fifteen
+  strips of equal count from west to east,
+* chain 15 holds the ``pclk`` flops,
+* each chain runs from its ``scan_in`` pin down the west half of its strip and
+  back up the east half to a buffer that drives its ``scan_out`` pin, which
+  replaces the RTL's tie cell,
+* a synchronizer's first stage (a flop whose D comes from a reset port or from
+  a flop of the other clock) never ends a chain. Where the order would end on
+  one, the nearest flop before it moves to the end.
+
+``SDFH`` has only an inverted output, so every link of a chain inverts.
+
+Bus plan
+--------
+
+Every bus between the west port, the banks, the lanes and the east port is
+listed below with its registers (stations), its placed span in run place-7,
+the layers it is planned on and its repeaters. Horizontal runs use M4 and M6,
+runs up and down the channels M5 and M7. Repeaters follow the placed trial of
+the repeater record (runs/repeater-trial.rst): one every 150 um, of the BUFx8
+to BUFx12f size, about 50 to 66 ps per 100 um at SS.
+
+================ ============= =============================== ================================= ========== ===============
+bus              width         path and stations               placed (um)                       layers     repeaters
+================ ============= =============================== ================================= ========== ===============
+record in        128 + valid   west pins to the input          input register within 20 of the   M4         none
+                 and ready     register                        west edge
+write, band      175 (4 x 39   input register, encoder,        encoder and stations at x 184 to  M4, M6     one on the
+                 data, 11      station 1, station 2 at the     230, band middle                             190 um hop to
+                 address, 8    middle of the band                                                           the encoder
+                 strobes)
+write, banks     175 to each   station 2 to the bank input     up to 190 along the band and 210  M6, then   two on the
+                 column        registers beside the SRAM pins  up a channel                      M5 and M7  longest
+read address     11 + 4        sequencer request, column       address registers along the band  M4, then   none
+                 enables, per  read address register, bank     under their columns               M5 and M7
+                 column        input register
+bank read        39 per bank   SRAM read data (lowest 68 um    capture registers in the band     M4, then   none
+                               of the bank) to the capture     under their column, 65 from the   M5
+                               register with the pair mux      read pins at the median, 172 at
+                                                               most
+column read      8 x 39        capture, column register        stations of columns 0 to 3 under  M4, M6     one on the
+                               (north or south pair), band     their column, of 4 to 7 between              hops over
+                               station, lane select register   column and lane select (x 199)               150 um
+lane out         16 + tag per  lane output register, east      lanes at x 130 to 310, east       M4, M6     none
+                 lane          station                         station at x 409
+east out         128, 64 and   FIFO output registers at the    within 20 of the east edge        M4         none
+                 valid, ready  east pins
+================ ============= =============================== ================================= ========== ===============
+
+The placement follows the plan because three groups are placed by query
+before global placement: the bank input registers beside their pins, the
+second write station at the middle of the band and the west input register
+beside the west pins. The rest is left to the placer. The CI check holds the
+placed design to this plan: every bank input register lies in its bank's
+channel, the read capture lies in the band under its column, and the port
+registers lie within 30 um of their edges.

@@ -1,0 +1,116 @@
+# PLATFORM
+export DESIGN ?= jtf
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export PLACE_SITE = asap7sc7p5t
+export SRAM_MASTER = fakeram7_2048x39
+export SRAM_LEF = $(PLATFORM_DIR)/lef/$(SRAM_MASTER).lef
+VT_TAGS = L R SL
+export CELL_LEFS = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+slow_libs = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib
+export SLOW_LIBS = $(foreach vt,LVT RVT SLVT,$(call slow_libs,$(vt))) \
+  $(PLATFORM_DIR)/lib/NLDM/$(SRAM_MASTER).lib
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+export FLOW_THREADS ?= 8
+
+# INPUTS
+JTF_BUILD ?= build/jtf
+SYNTH_NETLIST ?= $(JTF_BUILD)/synth/jtf.v
+export FLOW_SDC ?= constraints/jtf_func.sdc
+LOAD_FILES = flow/load.tcl $(FLOW_SDC)
+LOAD_VARS = DESIGN PLATFORM_DIR TECH_LEF CELL_LEFS SRAM_MASTER SLOW_LIBS DONT_USE_CELLS \
+  PLACE_SITE MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER
+OPENROAD ?= openroad
+
+# FLOORPLAN
+# The core side gives 63% utilization with the synthesized cells and the
+# banks, as derived in the physical design notes.
+export CORE_SIDE = 434.16
+export CORE_MARGIN = 2.16
+export MACRO_HALO_X = 1.08
+export MACRO_HALO_Y = 1.08
+export CHANNEL_DENSITY = 30
+export SIDE_PIN_LAYER = M4
+export SIDE_PIN_PITCH = 0.48
+export TOP_PIN_LAYER = M5
+export TOP_PIN_PITCH = 0.192
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLOCK_LAYER = M4
+FLOORPLAN_VARS = CORE_SIDE CORE_MARGIN \
+  SIDE_PIN_LAYER SIDE_PIN_PITCH TOP_PIN_LAYER TOP_PIN_PITCH SCAN_CHAINS
+
+# SCAN
+export SCAN_CHAINS = 16
+export SCAN_FLOP_MAP = DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3
+SCAN_SWAP_VARS = SCAN_FLOP_MAP
+export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_R
+SCAN_STITCH_VARS = SCAN_CHAINS SCAN_OUT_BUFFER
+
+# TAPS
+export TAP_DISTANCE = 25
+export TAP_CELL = TAPCELL_ASAP7_75t_R
+TAPS_VARS = TAP_CELL TAP_DISTANCE MACRO_HALO_X MACRO_HALO_Y
+
+# POWER GRID
+POWER_GRID_VARS = MACRO_HALO_X MACRO_HALO_Y
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export WRITE_STATION_CELLS = u_west.write_*
+export WEST_INPUT_CELLS = u_west.input_data*
+export WEST_INPUT_OFFSET = 10
+GLOBAL_PLACE_VARS = PLACE_DENSITY CHANNEL_DENSITY MACRO_HALO_X WRITE_STATION_CELLS \
+  WEST_INPUT_CELLS WEST_INPUT_OFFSET
+export PLACE_SETUP_MARGIN = 0
+DETAIL_PLACE_VARS = PLACE_SETUP_MARGIN
+
+# STAGES
+# A stage's inputs.sha holds a hash of its files and settings, and is
+# rewritten only when that hash changes, so a stage reruns on content alone.
+define flow_stage
+$(JTF_BUILD)/$(1)/inputs.sha: $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(3) $(LOAD_FILES) flow/$(1).tcl; \
+	   echo '$$(foreach v,$(LOAD_VARS) $(4),$$(v)=$$($$(v)))'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(JTF_BUILD)/$(1)/jtf.odb: $(JTF_BUILD)/$(1)/inputs.sha
+	@echo "stage $(1)"
+	@STAGE_INPUT=$(2) STAGE_DIR=$(JTF_BUILD)/$(1) \
+	  $(PNR) -exit -no_splash flow/$(1).tcl > $(JTF_BUILD)/$(1)/$(1).log 2>&1 || \
+	  { tail -30 $(JTF_BUILD)/$(1)/$(1).log; exit 1; }
+endef
+
+$(eval $(call flow_stage,floorplan,$(SYNTH_NETLIST),$(SYNTH_NETLIST),$(FLOORPLAN_VARS)))
+$(eval $(call flow_stage,scan_swap,$(JTF_BUILD)/floorplan/jtf.odb,$(JTF_BUILD)/floorplan/jtf.def,$(SCAN_SWAP_VARS)))
+$(eval $(call flow_stage,taps,$(JTF_BUILD)/scan_swap/jtf.odb,$(JTF_BUILD)/scan_swap/jtf.def,$(TAPS_VARS)))
+$(eval $(call flow_stage,power_grid,$(JTF_BUILD)/taps/jtf.odb,$(JTF_BUILD)/taps/jtf.def,$(POWER_GRID_VARS)))
+$(eval $(call flow_stage,global_place,$(JTF_BUILD)/power_grid/jtf.odb,$(JTF_BUILD)/power_grid/jtf.def,$(GLOBAL_PLACE_VARS)))
+$(eval $(call flow_stage,scan_stitch,$(JTF_BUILD)/global_place/jtf.odb,$(JTF_BUILD)/global_place/jtf.def,$(SCAN_STITCH_VARS)))
+$(eval $(call flow_stage,detail_place,$(JTF_BUILD)/scan_stitch/jtf.odb,$(JTF_BUILD)/scan_stitch/jtf.def,$(DETAIL_PLACE_VARS)))
+
+PLACED_DEF = $(JTF_BUILD)/detail_place/jtf.def
+
+.PHONY: floorplan place placed-timing check-floorplan placed-picture FORCE
+FORCE:
+
+floorplan: $(JTF_BUILD)/power_grid/jtf.odb
+place: $(JTF_BUILD)/detail_place/jtf.odb
+
+placed-timing: $(JTF_BUILD)/detail_place/jtf.odb
+	STAGE_INPUT=$< STAGE_DIR=$(JTF_BUILD)/detail_place \
+	  $(PNR) -exit -no_splash flow/report_placed.tcl > $(JTF_BUILD)/detail_place/timing.log 2>&1
+	@cat $(JTF_BUILD)/detail_place/timing.rpt
+
+check-floorplan: $(JTF_BUILD)/detail_place/jtf.odb
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --floorplan-def $(JTF_BUILD)/floorplan/jtf.def \
+	  --lef $(CELL_LEFS) $(SRAM_LEF) --flow flow/flow.mk --limits signoff/jtf.limits.toml
+
+placed-picture: $(JTF_BUILD)/detail_place/jtf.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED_DEF) PICTURE=$(CURDIR)/doc/jtf_placed.png \
+	  PICTURE_RESOLUTION=0.8 $(OPENROAD) -exit -no_splash flow/picture.tcl > $(JTF_BUILD)/detail_place/picture.log 2>&1

@@ -1,0 +1,9 @@
+run,netlist,stage,cells,cell_area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overflow,drc,record
+place-1,first full synthesis (64485 cells),detailed placement,,12509,64.1,-86.3,-351.4,not run,not run,not routed,runs/place-1.rst
+place-2a,first full synthesis (64485 cells),detailed placement,72375,12530,64.1,-202.3,-2840.5,not run,not run,not routed,runs/place-2.rst
+place-2,first full synthesis (64485 cells),detailed placement,72073,12498,64.1,-70.8,-526.5,-1.4,not run,not routed,runs/place-2.rst
+place-3,first full synthesis (64485 cells),detailed placement,72546,12565,64.2,-62.8,-84.9,-4.8,not run,not routed,runs/place-3.rst
+place-4,first full synthesis (64485 cells),detailed placement,72585,12559,64.2,-44.1,-136.5,-5.6,not run,not routed,runs/place-3.rst
+place-5,first full synthesis (64485 cells),detailed placement,71216,12545,64.2,17.0,0.0,-5.4,0 (1 edge at adjusted capacity),not routed,runs/place-5.rst
+place-6,first full synthesis (64485 cells),detailed placement,71179,12520,64.1,24.3,0.0,-4.2,0 (no edge over capacity),not routed,runs/place-6.rst
+place-7,first full synthesis (64485 cells),detailed placement,71179,12520,64.1,24.2,0.0,-4.8,0 (no edge over capacity),not routed,runs/place-7.rst
