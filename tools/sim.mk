@@ -1,0 +1,9 @@
+# SIMULATION
+# $(call sim_run,FILE_LISTS,TOP,OPTIONS) compiles and runs at once in four
+# states and exits non-zero on $error, $fatal or a failed assertion.
+SIM_THREADS := 4
+SIM_SEED ?= 1
+sim_run = $(SIM) sim $(addprefix -f ,$(1)) --top $(2) --seed $(SIM_SEED) --threads $(SIM_THREADS) $(3)
+
+# Netlists run with zero delay, without the cell models' specify blocks.
+SIM_GATE_OPTIONS := -nospecify
