@@ -61,3 +61,19 @@ $(EARLY_DIR)/report.json: $(EARLY_DIR)/inputs.sha
 	@cp $(EARLY_DIR)/signoff/report.json $@
 
 early: $(EARLY_DIR)/report.json
+
+# MODEL AND FUNCTION
+.PHONY: model-test function ci
+model-test:
+	python3 -m pytest -q -p no:cacheprovider model
+
+FUNCTION_CHECKS ?= lock,design,bench
+function:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only $(FUNCTION_CHECKS) --out $(JTF_BUILD)/signoff-function
+
+# CONTINUOUS INTEGRATION
+CI_STEPS ?= model-test function synth place check-floorplan early scan-check xprop vt-share equiv
+ci:
+	scripts/ci_steps.sh $(CI_STEPS)
+
+include checks.mk
