@@ -211,6 +211,90 @@ sources and loads are.
 * ``pclk`` drives about 430 registers of the APB register file and gets a
   small tree of its own.
 
+Clock tree
+----------
+
+The tree is built after detailed placement from LVT buffers, ``BUFx4f`` to
+``BUFx12f`` with a ``BUFx16f`` at the root. Clock wires are estimated with
+M5's resistance, and the skew of the tree is bounded to 30 ps. The SDC is then
+read again, which propagates the clocks and moves the port budgets onto the
+tree's mean arrival, and timing is repaired: setup at SS, hold at SS and FF
+with 5 ps of margin.
+
+SRAM lead
+~~~~~~~~~
+
+The plan joins each column's bank gate to the tree by hand, one buffer level
+nearer the root. We build the lead with the tree instead: every bank clock pin
+gets a clock latency of -80 ps before the tree is built, and the tree builder
+turns it into skew. The lead is made of cell and wire delay, so it shrinks at
+the fast corner by about half, and the fast corner is where the hold of the
+SRAM inputs binds. We therefore set it at the slow corner to 80 ps, which gives
+the 45 ps that the bank needs at FF. A first route with 45 ps at SS gave only
+20 to 30 ps at FF (runs/route-1.rst).
+
+Arrival by group on the routed layout with extracted parasitics (run
+route-2), late at SS and early at FF:
+
+======================== ===== ======= ======= ======= =======
+group                    pins  SS mean SS skew FF mean FF skew
+======================== ===== ======= ======= ======= =======
+band registers           15679 584 ps  49 ps   306 ps  18 ps
+channel registers        1686  582 ps  33 ps   306 ps  9 ps
+bank clock pins          32    499 ps  16 ps   260 ps  4 ps
+``pclk`` registers       433   218 ps  4 ps    111 ps  5 ps
+======================== ===== ======= ======= ======= =======
+
+In every column the bank clock pins lead the channel registers by 79 to
+92 ps at SS and by 46 to 47 ps at FF. ``scripts/clock_report.tcl`` writes
+these tables at every stage from the tree on.
+
+* ``clk`` has 17,397 sinks and 1,942 tree buffers in 13 to 22 levels. The
+  lane gates, each with about 4,200 registers behind it, are reached up to
+  270 ps before their registers, and the ungated registers wait for them.
+* ``pclk`` has 433 sinks and 27 buffers in five levels.
+* Timing repair at placement took the buffer off ten ports whose logic could
+  drive the pin itself. The clock tree stage puts one back on every port whose
+  net meets a cell other than a buffer, inverter or register, and keeps it.
+
+Hold
+~~~~
+
+Hold repair adds about 11,800 buffers over the clock tree, global route and
+ECO stages. Of the endpoints that they serve, 4,550 are scan inputs. A chain
+link has no logic, and at FF the 5% derate on the part of the tree that two
+neighbours do not share costs about as much as the flop's clock-to-output
+time. About 1,000 end at the inverters ahead of the bank inputs, so the lead
+alone does not cover every bank input, and 640 end at functional data inputs.
+
+Routing
+-------
+
+Signals route on M2 to M7 and the clock on M4 to M7. M8 and M9 carry only the
+supply mesh. The global router's capacity is cut by 25% on M2 to M7 and by
+50% on M2, whose tracks the M1 pins and the rail vias partly block.
+
+============================= ===================================================
+figure (run route-2)          value
+============================= ===================================================
+global route                  6 gcell edges over their adjusted capacity, all with
+                              free tracks, so no edge over its real capacity
+detailed route                0 violations after 6 iterations, 712 mm of wire
+ECO stage                     1,671 nets routed again, 0 violations
+============================= ===================================================
+
+The map of global routing congestion is doc/jtf_congestion.png, the routed
+layout doc/jtf_routed.png. The banks read full on the map because their
+obstructions take the lower layers' capacity over them.
+
+The ECO stage extracts the routed database and repairs what is left. Cells
+that repair neither adds nor resizes are locked, every net of a new or changed
+cell loses its wires, and the router takes those nets again from an
+incremental global route. The final stage fills every gap in the rows with
+fillers and decaps of the neighbouring threshold, and writes the DEF, the
+netlist and the GDS. The kit has no layout of the bank, so the GDS holds it
+as an empty cell, and sign-off takes it as its LEF pins.
+
 Scan
 ----
 

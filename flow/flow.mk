@@ -14,6 +14,8 @@ slow_libs = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib
 export SLOW_LIBS = $(foreach vt,LVT RVT SLVT,$(call slow_libs,$(vt))) \
   $(PLATFORM_DIR)/lib/NLDM/$(SRAM_MASTER).lib
+fast_libs = $(subst _SS_,_FF_,$(call slow_libs,$(1)))
+export FAST_LIBS = $(foreach vt,LVT RVT SLVT,$(call fast_libs,$(vt)))
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 export FLOW_THREADS ?= 8
 
@@ -69,6 +71,44 @@ GLOBAL_PLACE_VARS = PLACE_DENSITY CHANNEL_DENSITY MACRO_HALO_X WRITE_STATION_CEL
 export PLACE_SETUP_MARGIN = 0
 DETAIL_PLACE_VARS = PLACE_SETUP_MARGIN
 
+# CLOCK TREE
+export CLOCK_WIRE_LAYER = M5
+export CLOCK_BUFFERS = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CLOCK_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
+export CLOCK_TREE_ARGS ?=
+export PORT_BUFFER = BUFx4_ASAP7_75t_R
+export SRAM_CLOCK_PIN = clk
+export SRAM_CLOCK_LEAD = 80
+export CTS_SETUP_MARGIN = 0
+export HOLD_MARGIN = 5
+CLOCK_TREE_VARS = FAST_LIBS PORT_BUFFER CLOCK_WIRE_LAYER CLOCK_BUFFERS CLOCK_ROOT_BUFFER CLOCK_TREE_ARGS SRAM_CLOCK_PIN \
+  SRAM_CLOCK_LEAD CTS_SETUP_MARGIN HOLD_MARGIN
+ROUTE_FILES = flow/scenes.tcl flow/summary.tcl scripts/clock_report.tcl
+
+# GLOBAL ROUTE
+export ROUTE_ADJUSTMENT = 0.25
+export ROUTE_ADJUSTMENT_LOWEST = 0.5
+export ROUTE_SETUP_MARGIN = 0
+GLOBAL_ROUTE_VARS = FAST_LIBS ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_LOWEST ROUTE_SETUP_MARGIN HOLD_MARGIN
+
+# DETAILED ROUTE AND ECO
+export ROUTE_GUIDES = $(JTF_BUILD)/global_route/jtf.guide
+export EXTRACTION_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+export ECO_SETUP_MARGIN = 0
+DETAIL_ROUTE_VARS = FAST_LIBS ROUTE_GUIDES EXTRACTION_RULES
+export ROUTED_SPEF = $(JTF_BUILD)/detail_route/jtf.spef
+ECO_VARS = FAST_LIBS EXTRACTION_RULES ROUTED_SPEF ECO_SETUP_MARGIN HOLD_MARGIN
+
+# FINAL
+# Each threshold flavour has its own fillers, so that the implant runs on beside its cells.
+export FILL_CELLS = $(foreach vt,$(VT_TAGS),$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,\
+  $(cell)_ASAP7_75t_$(vt)))
+export PHYSICAL_CELLS = TAPCELL_ASAP7_75t_R $(FILL_CELLS)
+export KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export CELL_GDS = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+export PYTHON_EXE ?= python3
+FINAL_VARS = FILL_CELLS PHYSICAL_CELLS KLAYOUT_TECH CELL_GDS
+
 # STAGES
 # A stage's inputs.sha holds a hash of its files and settings, and is
 # rewritten only when that hash changes, so a stage reruns on content alone.
@@ -93,14 +133,22 @@ $(eval $(call flow_stage,power_grid,$(JTF_BUILD)/taps/jtf.odb,$(JTF_BUILD)/taps/
 $(eval $(call flow_stage,global_place,$(JTF_BUILD)/power_grid/jtf.odb,$(JTF_BUILD)/power_grid/jtf.def,$(GLOBAL_PLACE_VARS)))
 $(eval $(call flow_stage,scan_stitch,$(JTF_BUILD)/global_place/jtf.odb,$(JTF_BUILD)/global_place/jtf.def,$(SCAN_STITCH_VARS)))
 $(eval $(call flow_stage,detail_place,$(JTF_BUILD)/scan_stitch/jtf.odb,$(JTF_BUILD)/scan_stitch/jtf.def,$(DETAIL_PLACE_VARS)))
+$(eval $(call flow_stage,clock_tree,$(JTF_BUILD)/detail_place/jtf.odb,$(JTF_BUILD)/detail_place/jtf.def $(ROUTE_FILES),$(CLOCK_TREE_VARS)))
+$(eval $(call flow_stage,global_route,$(JTF_BUILD)/clock_tree/jtf.odb,$(JTF_BUILD)/clock_tree/jtf.def $(ROUTE_FILES),$(GLOBAL_ROUTE_VARS)))
+$(eval $(call flow_stage,detail_route,$(JTF_BUILD)/global_route/jtf.odb,$(JTF_BUILD)/global_route/jtf.def $(ROUTE_GUIDES) $(ROUTE_FILES),$(DETAIL_ROUTE_VARS)))
+$(eval $(call flow_stage,eco,$(JTF_BUILD)/detail_route/jtf.odb,$(JTF_BUILD)/detail_route/jtf.def $(ROUTED_SPEF) $(ROUTE_FILES),$(ECO_VARS)))
+$(eval $(call flow_stage,final,$(JTF_BUILD)/eco/jtf.odb,$(JTF_BUILD)/eco/jtf.def flow/stream_gds.py,$(FINAL_VARS)))
 
 PLACED_DEF = $(JTF_BUILD)/detail_place/jtf.def
 
-.PHONY: floorplan place placed-timing check-floorplan placed-picture FORCE
+.PHONY: floorplan place placed-timing check-floorplan placed-picture route final routed-picture \
+  congestion-picture FORCE
 FORCE:
 
 floorplan: $(JTF_BUILD)/power_grid/jtf.odb
 place: $(JTF_BUILD)/detail_place/jtf.odb
+route: $(JTF_BUILD)/detail_route/jtf.odb
+final: $(JTF_BUILD)/final/jtf.odb
 
 placed-timing: $(JTF_BUILD)/detail_place/jtf.odb
 	STAGE_INPUT=$< STAGE_DIR=$(JTF_BUILD)/detail_place \
@@ -110,6 +158,15 @@ placed-timing: $(JTF_BUILD)/detail_place/jtf.odb
 check-floorplan: $(JTF_BUILD)/detail_place/jtf.odb
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --floorplan-def $(JTF_BUILD)/floorplan/jtf.def \
 	  --lef $(CELL_LEFS) $(SRAM_LEF) --flow flow/flow.mk --limits signoff/jtf.limits.toml
+
+routed-picture: $(JTF_BUILD)/final/jtf.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(JTF_BUILD)/final/jtf.def ROUTED_PICTURE=$(CURDIR)/doc/jtf_routed.png \
+	  PICTURE_RESOLUTION=0.8 $(OPENROAD) -exit -no_splash flow/route_pictures.tcl > $(JTF_BUILD)/final/picture.log 2>&1
+
+congestion-picture: $(JTF_BUILD)/global_route/jtf.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(JTF_BUILD)/global_route/jtf.def \
+	  CONGESTION_PICTURE=$(CURDIR)/doc/jtf_congestion.png PICTURE_RESOLUTION=0.8 \
+	  $(OPENROAD) -exit -no_splash flow/route_pictures.tcl > $(JTF_BUILD)/global_route/picture.log 2>&1
 
 placed-picture: $(JTF_BUILD)/detail_place/jtf.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED_DEF) PICTURE=$(CURDIR)/doc/jtf_placed.png \

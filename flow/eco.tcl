@@ -1,0 +1,96 @@
+set ::clock_tree_built 1
+source flow/load.tcl
+source flow/scenes.tcl
+
+# TIMING ON EXTRACTED WIRES
+# The routed stage's own extraction is read, since extracting here would drop the router's
+# patches from the database that goes on.
+read_spef $::env(ROUTED_SPEF)
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+
+# REPAIR
+# Only the cells that repair adds or resizes may move. Every net of those cells, and every
+# net whose pins change, loses its wires and is routed again from an incremental global route.
+proc cell_states {} {
+  set states {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $states
+}
+
+proc net_pins {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return $nets
+}
+
+set cells_before [cell_states]
+set nets_before [net_pins]
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+set touched {}
+dict for {name state} [cell_states] {
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+}
+dict for {name pins} [net_pins] {
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+    dict set touched $name 1
+  }
+}
+foreach name [dict keys $touched] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "nets routed again after repair: [dict size $touched]"
+global_route -end_incremental
+if {[dict size $touched] > 0} {
+  detailed_route -output_drc $stage_dir/route_drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+}
+global_connect
+
+write_db $stage_dir/jtf.odb
+write_def $stage_dir/jtf.def
+
+extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
+write_spef $stage_dir/jtf.spef
+read_spef $stage_dir/jtf.spef
+report_tns
+report_wns
+source flow/summary.tcl
+source scripts/clock_report.tcl
