@@ -52,6 +52,8 @@
   "bench": {
     "top": "jtf_tb",
     "files": [
+      "tb/jtf_tb_log_pkg.sv",
+      "tb/jtf_tb_model_pkg.sv",
       "tb/jtf_tb.sv"
     ],
     "inc": [],
@@ -60,7 +62,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=warmup",
+      "+test=offset",
+      "+test=errors",
+      "+test=backpressure",
+      "+test=main_reset",
+      "+test=apb_reset",
+      "+test=sweep_start",
+      "+test=sweep_done",
+      "+test=sweep_apb"
     ]
   },
   "spec": "doc/plan.rst",

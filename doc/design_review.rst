@@ -21,87 +21,87 @@ for every finding, and the last column names the test or run that covers it.
      - A toggle handshake with one side reset: after an odd number of runs an APB reset alone starts a run, a main reset alone raises ``irq``.
      - serious
      - Four-phase request and acknowledge whose rest state is the reset state of both sides. Each side sees the other's reset state as a level. START is refused while the main domain is in reset.
-     - bench ``resets``: each reset alone in mid-run and idle, after odd and even numbers of runs, and an access in the first cycle after each reset
+     - bench runs ``main_reset``, ``apb_reset``, ``sweep_start`` and ``sweep_done``: each reset alone in mid-run and idle, after 0, 1 and 2 runs, and an access in the first cycle after each reset
    * - R2
      - Configuration not static: a coefficient write or second START just after START completes, and one cycle can use mixed old and new bits.
      - serious
      - ``BUSY`` is set by the START write itself and cleared only at the end of the handshake. The main domain runs from a shadow copy loaded by the synchronized start.
-     - bench ``start_race``: configuration writes and a second START in each of the first pclk cycles after START
+     - bench run ``errors``: START and configuration writes in every pclk cycle after START, all refused, with the result unchanged
    * - R3
      - Synchronous reset misses flops behind a closed clock gate; the lane's tag pipeline stays X.
      - serious
      - Every clock gate is forced open while its domain's reset is asserted, and the gate latch is counted in the reset's minimum length.
-     - four-state simulation from X after reset; gate-level bench runs from random start states
+     - ``make xprop``: four-state run from X after minimum resets; sign-off gate-level runs from random starts
    * - R4
      - ``LANES`` = 1 misses 22 cycles (slot 0 waits seven cycles in the packer), and 3 fills one lane in the second round.
      - serious
      - The schedule, packing and latency budget are drawn for 2. Another value needs its own schedule and budget first.
-     - bench latency figure on RTL and on the routed netlist
+     - bench ``FIGURE latency_cycles`` on RTL and on the routed netlist
    * - R5
      - The error flag misses corrupted windows: a double error in the last word of segment 3 is also segment 4's warm-up and spoils its first window.
      - serious
      - Error bit in the sample tag and a sticky per-slot flag from the first bad sample, warm-up included, to the segment end. The decoder passes a double error's data as read.
-     - bench ``errors``: single and double errors by injection, one in a word that is also another segment's warm-up
+     - bench run ``errors``: single and double errors by injection, the double one in a word that is also segment 4's warm-up
    * - R6
      - Feedback coefficients too coarse at 22 fraction bits: the corner moves in steps of 7%.
      - serious
      - ``c1 = a1 + 2`` and ``c2 = a2 - 1`` stored with 30 fraction bits in the high-pass; ``2 y[n-1] - y[n-2]`` by shift and add.
-     - model test of the response against the analytic one, corners UI/4000 to UI/6000, within 0.05 dB
+     - model test of the response against the prototype, corners UI/4000 to UI/6000, within 0.05 dB; bench run ``warmup`` with the UI/4000 and UI/6000 sets
    * - R7
      - Rounding noise of the state is amplified by the near-unity poles to about 15 LSB rms.
      - serious
      - Error feedback of the dropped bits, ``2 R[n-1] - R[n-2]``, in the loop's adder tree.
-     - model test of output noise against double precision, within 0.30 LSB rms, and above it without the feedback
+     - model tests of output noise against double precision: within 0.30 LSB rms, and above it without the feedback
    * - R8
      - A record offset becomes a step at each segment start, and segment 0's warm-up is zeros.
      - serious
      - The high-pass loads its steady state for a constant input at the first sample. Segment 0's warm-up reads sample 0 again.
-     - model test and bench ``offset``: a record with a large offset against the same record without it
+     - model test and bench run ``offset``: a record with an offset of 24,000 against the model and against the same record without it
    * - R9
      - The cell budget did not add up.
      - serious
      - Units table with cells and flops; ``LANES`` set from the first full synthesis.
-     - first synthesis: cells and flops per unit in the run record
+     - first synthesis: cells and flops per unit in the run record synth-1
    * - R10
      - ``b0 x[n]`` in its own stage puts the sample on the port at cycle 23.
      - serious
      - ``b0 x[n]`` joins the loop's adder tree, and only the other terms are formed ahead.
-     - placed timing of the loop at SS; bench latency figure
+     - placed and routed timing of the loops at SS (runs place-7 and route-2); bench ``FIGURE latency_cycles``
    * - R11
      - The column register was called 4:1 with only two sources.
      - minor
      - The column register is a 2:1 of the north and south pairs.
-     - bus plan against the placed design
+     - ``make check-floorplan``: the bus plan against the placed design
    * - R12
      - An APB access whose setup phase falls inside the internal reset is taken by logic in reset.
      - minor
      - ``pready`` held low while the APB domain is in reset; decode in the access phase.
-     - bench ``resets``: an access whose setup phase lies in the internal reset
+     - bench run ``apb_reset``: an access whose setup phase lies in the internal reset
    * - R13
      - Counters read straight from the main domain can change under a main reset during a read.
      - minor
      - Counters copied into pclk registers at done.
-     - bench ``resets``: a main reset during a status read
+     - bench run ``main_reset``: main reset during status reads
    * - R14
      - ``filter_rate`` fell below 1,980 for long warm-ups while segment 0's warm-up had no reads.
      - minor
      - Every slot sample has its own read, the clamped warm-up included.
-     - bench ``workload`` figure
+     - bench ``FIGURE filter_rate`` of the workload run
    * - R15
      - A sink holding ``win_ready`` low stops ``ftie`` through the shared credit, for good with a small result FIFO.
      - minor
      - The coupling is stated in the interface, and the result FIFO holds two window-end bursts.
-     - bench ``backpressure``: ``win_ready`` low for a long stretch, then released
+     - bench run ``backpressure``: ``win_ready`` low for four windows with ``ftie_ready`` high, then released
    * - S1
      - Saturation inside the high-pass loop: a step from -20,000 to +20,000 clips at 32,767 and the output then runs to -32,768.
      - serious
      - The state has 18 integer and 6 fraction bits, so the high-pass never clips, and saturation to 16 bits is applied only at the lane output.
-     - model test of a -20,000 to +20,000 step; bench ``offset`` with a saturating record
+     - model test of a -20,000 to +20,000 step; bench run ``offset`` with a saturating record
    * - S2
      - One feedback format cannot hold both sections: a low-pass at UI/10 needs ``c1 = 0.857``.
      - serious
      - Separate formats: 30 fraction bits for the high-pass, 21 for the low-pass, whose numerator has its own power-of-two scale.
-     - model test of the coefficient ranges; bench runs with low-pass corners at UI/10 to UI/100
+     - model test of the coefficient ranges; bench runs with low-pass corners from UI/10 to UI/100
    * - S3
      - Rounded high-pass numerator coefficients leave a DC gain of 0.15, so a constant record settles at 15% of its value.
      - serious
@@ -111,22 +111,22 @@ for every finding, and the last column names the test or run that covers it.
      - A main reset during a run left ``BUSY`` set for ever, so every later START was refused.
      - serious
      - The APB side clears ``BUSY`` on the main domain's reset level, sets ``STATUS.ABORTED`` and raises no interrupt.
-     - bench ``resets``: main reset alone in mid-run, then a new configuration and START
+     - bench run ``main_reset``: main reset alone in mid-capture and mid-filter, then a new configuration and START
    * - V1
      - After an APB reset a START can be taken while the main domain is still in reset, and the run it starts is orphaned.
      - serious
      - ``STATUS.MAIN_RESET`` reads 1 while the APB domain is in reset and until the main domain has left its own; START is refused until then.
-     - bench ``resets``: START in each of the first cycles after an APB reset, refused until ``MAIN_RESET`` clears
+     - bench runs ``apb_reset`` and ``sweep_start``: START in the first cycles after an APB reset
    * - V2
      - A main reset at the end of a run could give DONE, ABORTED and an interrupt together, with counters copied while they are being cleared.
      - serious
      - A run ends with DONE or ABORTED, never both; the main domain's counters are cleared at START and not by reset.
-     - bench ``resets``: main reset swept over the cycles of the done handshake
+     - bench run ``sweep_done``: resets swept over the done handshake
    * - V3
      - The plan had no latency table, floorplan or bus plan to check the bound and the edges against.
      - serious
      - Latency table in the plan; the floorplan, pins, grid and bus plan in the physical notes.
-     - bench latency figure; CI floorplan check on the placed design
+     - bench ``FIGURE latency_cycles``; ``make check-floorplan`` on the placed design
    * - V4
      - The stated high-pass corner limit ``fs / 1,100`` overflows ``HP_C1``.
      - minor
@@ -136,7 +136,7 @@ for every finding, and the last column names the test or run that covers it.
      - "Each word is read twice" is wrong with warm-up and the clamp; an injected error in word 0 at ``W`` = 8192 counts 8,196 times.
      - minor
      - The read-count rule is stated with the clamp: ``16 * (8192 + W)`` reads a filter phase.
-     - bench ``errors``: counters against the model
+     - bench run ``errors``: counters against the model, with the clamped warm-up
    * - V6
      - The noise budget cannot hold where the output saturates.
      - minor
@@ -147,3 +147,4 @@ for every finding, and the last column names the test or run that covers it.
      - minor
      - The design supports 2 only; other values need their own plan and review.
      - none: the block is built at 2
+
