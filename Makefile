@@ -67,7 +67,7 @@ early: $(EARLY_DIR)/report.json
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model
 
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only $(FUNCTION_CHECKS) --out $(JTF_BUILD)/signoff-function
 
