@@ -67,6 +67,7 @@
       "+test=offset",
       "+test=errors",
       "+test=backpressure",
+      "+test=coefficients",
       "+test=main_reset",
       "+test=apb_reset",
       "+test=sweep_start",

@@ -1485,6 +1485,49 @@ module jtf_tb;
     wait_done("back-pressure");
   endtask
 
+  // Coefficients across the register range, in radix-4 Booth digit patterns (666666 has the
+  // digits -2, +2, -2 and so on, CCCCCD the digits +1, -1, +1). Over the three passes every digit
+  // of the eight coefficients takes a magnitude of one and of two, and a positive and a negative
+  // value, so a lost digit term changes the output of both lanes. The top digit of a feedback
+  // coefficient reaches its last values only in an unstable section, so the second pass runs the
+  // high-pass unstable (HP_C1 negative, HP_C2 positive) and the third the low-pass. Both have no
+  // warm-up, and the growth is seen from the start of every segment until the state clips.
+  task automatic test_coefficients();
+    logic [23:0] values [3][8] = '{
+      '{24'h666666, 24'h666666, 24'hCCCCCD, 24'h666666, 24'h666666, 24'h666666, 24'h4CCCCD, 24'hD88889},
+      '{24'hCCCCCD, 24'hCCCCCD, 24'h666666, 24'hCCCCCD, 24'hCCCCCD, 24'hCCCCCD, 24'h666666, 24'hF22222},
+      '{24'h999999, 24'h4CCCCD, 24'hE66666, 24'h555555, 24'hAAAAAA, 24'h333333, 24'hCCCCCD, 24'h666666}};
+    int shifts [3] = '{2, 5, 15};
+    int warmups [3] = '{37, 0, 0};
+    settings_t s = '{default: 0};
+    first_reset();
+    make_record(record_of(2024, 0, 1500, 1900, 6, 50000, 800));
+    expect_latency = 1;
+    for (int pass = 0; pass < 3; pass++) begin
+      string what = $sformatf("coefficient pass %0d", pass);
+      s.hp_b0 = sign24(32'(values[pass][0]));
+      s.hp_c1 = sign24(32'(values[pass][1]));
+      s.hp_c2 = sign24(32'(values[pass][2]));
+      s.lp_b0 = sign24(32'(values[pass][3]));
+      s.lp_b1 = sign24(32'(values[pass][4]));
+      s.lp_b2 = sign24(32'(values[pass][5]));
+      s.lp_c1 = sign24(32'(values[pass][6]));
+      s.lp_c2 = sign24(32'(values[pass][7]));
+      s.lp_shift = shifts[pass];
+      s.warmup = warmups[pass];
+      s.window_code = pass;
+      configure(s);
+      expect_shadow(what);
+      run_and_check(pass == 0, 1, what);
+      note($sformatf("%s: %0d high-pass and %0d low-pass samples clipped", what, high_pass_clips, low_pass_clips));
+
+      // A stable section must not clip, because clipping could hide the low digits that it carries.
+      if ((high_pass_clips != 0) != (pass == 1) || (low_pass_clips != 0) != (pass == 2))
+        fail($sformatf("bench: %s clipped %0d high-pass and %0d low-pass samples, against its purpose", what,
+                       high_pass_clips, low_pass_clips));
+    end
+  endtask
+
   // RESET TESTS
   settings_t reset_settings;
 
@@ -1900,6 +1943,7 @@ module jtf_tb;
       "offset":       test_offset();
       "errors":       test_errors();
       "backpressure": test_backpressure();
+      "coefficients": test_coefficients();
       "main_reset":   test_main_reset();
       "apb_reset":    test_apb_reset();
       "sweep_start":  test_sweep_start();
