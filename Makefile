@@ -72,8 +72,30 @@ function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only $(FUNCTION_CHECKS) --out $(JTF_BUILD)/signoff-function
 
 # CONTINUOUS INTEGRATION
-CI_STEPS ?= model-test function synth place check-floorplan early scan-check xprop vt-share equiv
+CI_STEPS ?= model-test function synth place check-floorplan early final check-routed scan-check xprop vt-share equiv
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
 
 include checks.mk
+
+# ROUTED DESIGN
+# Router violations, unrouted nets, unconnected supplies and negative slack fail, unless
+# signoff/pending lists them.
+.PHONY: check-routed
+check-routed: $(JTF_BUILD)/final/jtf.odb
+	ROUTED_DB=$(JTF_BUILD)/final/jtf.odb \
+	  ROUTE_DRC="$(JTF_BUILD)/detail_route/route_drc.rpt $(wildcard $(JTF_BUILD)/eco/route_drc.rpt)" \
+	  ROUTED_SUMMARY=$(JTF_BUILD)/eco/summary.rpt \
+	  $(PNR) -exit -no_splash scripts/check_routed.tcl > $(JTF_BUILD)/final/check_routed.log 2>&1; \
+	  status=$$?; grep -E '^(pass|open|FAIL| {6})|routed design' $(JTF_BUILD)/final/check_routed.log; exit $$status
+
+# SIGN-OFF
+# Every stage is rebuilt where its inputs changed, the sign-off command judges the GDS, and the
+# project's own checks run on the final netlist.
+SIGNOFF_DIR := $(JTF_BUILD)/signoff-full
+.PHONY: signoff signoff-run
+signoff:
+	scripts/ci_steps.sh final check-routed signoff-run scan-check xprop vt-share equiv
+
+signoff-run: $(JTF_BUILD)/final/jtf.odb
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_DIR)

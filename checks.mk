@@ -9,7 +9,7 @@ CHECK_DIR := build/checks
 # The checks take the netlist written from a layout stage's DEF. Set
 # CHECK_STAGE to the last stage that the flow has run, or NETLIST to any flat
 # netlist of the kit's cells.
-CHECK_STAGE ?= detail_place
+CHECK_STAGE ?= final
 CHECK_DEF ?= $(JTF_BUILD)/$(CHECK_STAGE)/jtf.def
 NETLIST ?= $(CHECK_DIR)/netlist/$(CHECK_STAGE).v
 
