@@ -97,5 +97,7 @@ SIGNOFF_DIR := $(JTF_BUILD)/signoff-full
 signoff:
 	scripts/ci_steps.sh final check-routed signoff-run scan-check xprop vt-share equiv
 
+# The whole run records its figures in runs/signoff.csv, which is committed with the layout's
+# scripts that made them.
 signoff-run: $(JTF_BUILD)/final/jtf.odb
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_DIR)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --record --out $(SIGNOFF_DIR)

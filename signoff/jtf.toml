@@ -77,6 +77,11 @@ name = ["prdata", "pready", "pslverr", "irq", "scan_out"]
 load_ff = 10
 
 # SCAN
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "registers are 32-bit words, so the interface ignores the two byte-address bits"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
