@@ -8,7 +8,7 @@ receiver low-pass of a serial standard in two biquad lanes, and streams the filt
 record and per-window peak-to-peak and rms results to the east. It is one flat ASAP7
 block with a 1.25 GHz main clock and an APB configuration port.
 
-![placed layout](doc/jtf_placed.png)
+![routed layout](doc/jtf_routed.png)
 
 ## Targets and results
 
