@@ -101,3 +101,4 @@ signoff:
 # scripts that made them.
 signoff-run: $(JTF_BUILD)/final/jtf.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --record --out $(SIGNOFF_DIR)
+include handoff.mk

@@ -1,0 +1,327 @@
+Spiraea-JTF integration notes
+=============================
+
+Spiraea-JTF is handed to chip integration as one flat hard block, a square of
+438.48 um on ASAP7, and the acquisition ASIC places four copies of it, one per
+input channel. Each copy takes the TIE record from its edge-timing block on
+the west edge, sends the filtered record and the window results to the memory
+controller on the east edge, and is configured over APB from the north. It
+has one supply (``VDD``, ``VSS``), fed from bumps straight onto its top metal,
+and two asynchronous clocks.
+
+The ports and registers are specified in the interface specification, and the
+floorplan and pin order in the physical design notes. The views described here
+are those of the layout of run route-3.
+
+Views
+-----
+
+``make handoff`` writes the views into ``build/jtf/handoff/`` from the final
+stage of the layout flow. Like the flow stages, it reruns only when the hash
+of its inputs changes (the final database, GDS and netlist, both SDCs, its
+scripts and the library lists).
+
+=================================================== =======================================
+file                                                content
+=================================================== =======================================
+``jtf.gds``                                         layout, a copy of the final stage's GDS
+``jtf.lef``                                         abstract with the outline, the signal
+                                                    pins and ``VDD`` and ``VSS`` on M9,
+                                                    every used layer blocked over the die
+``jtf.v``                                           final netlist, without fillers, decaps
+                                                    and taps
+``jtf_ss.lib``, ``jtf_tt.lib``, ``jtf_ff.lib``      timing model of the functional mode,
+                                                    one per corner
+``jtf_ss.spef``, ``jtf_tt.spef``, ``jtf_ff.spef``   parasitics of the routed layout, one
+                                                    per corner
+``jtf_func.sdc``, ``jtf_shift.sdc``                 constraints of the functional and the
+                                                    shift mode
+=================================================== =======================================
+
+Each timing model is written in a session of its own, with only that corner's
+libraries loaded. With several corners loaded, every model would get the slow
+corner's clock-to-output, which hides hold misses at the chip level. The
+models are written from the functional SDC with its ``set_driving_cell`` lines
+removed, because the model would otherwise count the driving cell into every
+arc of a port.
+
+The timing model leaves out the exceptions that name a ``-to``. In this SDC those
+are the bounds between ``clk`` and ``pclk``, and no port has a path to or from
+a register of the other clock, so nothing is lost at the boundary.
+
+The platform's extraction rules hold a single RC model, so the three SPEF
+files carry the same parasitics. They are written per corner so that a chip
+session can read one file per scene.
+
+The GDS holds each bank as an empty cell, because the kit has no layout of
+``fakeram7_2048x39``. The chip's GDS merge must leave that cell empty, and LVS
+takes the bank from its LEF pins, as the block's own sign-off does.
+
+Corners and timing of the views, from the hand-off sessions on the layout of
+run route-3:
+
+====== ============== ======== ======== ============== ============== ==========
+corner conditions     setup    hold     ``clk``        ``pclk``       ``clk``
+                      slack    slack    insertion      insertion      minimum
+                                                                      period
+====== ============== ======== ======== ============== ============== ==========
+SS     0.63 V, 100 C  +20.0 ps +21.6 ps 434 to 597 ps  166 to 210 ps  780 ps
+TT     0.70 V, 25 C   +134 ps  +13.0 ps 327 to 441 ps  127 to 158 ps  554 ps
+FF     0.77 V, 0 C    +191 ps  +7.7 ps  266 to 352 ps  104 to 127 ps  439 ps
+====== ============== ======== ======== ============== ============== ==========
+
+The insertion range runs from the early tree path at the fastest input slew
+to the late one at the slowest. The whole sign-off run signoff-1, on the
+earlier layout of route-2, read +34.5 ps of setup slack at SS and +8.4 ps of
+hold slack at FF.
+
+Outline and pins
+----------------
+
+* The die is 438.48 um square with its origin at the lower left corner. The
+  core is inset by 2.16 um on every side.
+* The outline was fixed at RTL freeze and will not change.
+* Every copy is placed unrotated and unmirrored (R0). A mirrored copy would
+  move the north group to the south or swap the stream edges.
+* The abstract blocks M1 to M9 over the whole die, so chip wires route around
+  the block and end at its pins.
+
+============ ======= ===== ============================ ========================
+edge         layer   pins  span                         pins
+============ ======= ===== ============================ ========================
+west         M4      130   y = 188.27 to 250.19 um      ``tie_data``,
+                                                        ``tie_valid``,
+                                                        ``tie_ready``
+east         M4      196   y = 172.43 to 266.03 um      ``win_*``, ``ftie_*``
+north        M5      119   x = 16.62 to 422.03 um       APB, ``clk``, ``pclk``,
+                                                        resets, scan
+============ ======= ===== ============================ ========================
+
+Side pins stand 0.48 um apart and north pins 0.192 um apart, all on tracks.
+The order of every pin is given in the physical design notes, Pin order. The
+west pins face the edge-timing block, which abuts.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are pins on the M9 mesh. Each rail has a 1.6 um strap
+every 8 um across the die, and the two rails alternate, 4 um apart. The
+abstract lists 55 ``VDD`` straps and 56 ``VSS`` straps. The banks take their
+supply from the same grid, so the block has no other supply pin.
+
+The block expects bumps on a 25 um checkerboard over the die, ``VDD`` and
+``VSS`` alternating, with the lattice starting 19.24 um from the die's
+corner. Each 16 um pad covers two straps of its own rail. The centrelines of
+those straps at the bump's height are the feed points of the block's IR-drop
+analysis (274 on ``VDD``, 270 on ``VSS``) and are listed in the sign-off
+configuration. A different bump plan changes the block's drop and must be
+analysed again. The power budget of about 260 mW per copy is derived in the
+physical design notes, Feed points.
+
+Clocks
+------
+
+==================== =========== ===================================================
+clock                period      registers
+==================== =========== ===================================================
+``clk``              0.8 ns      main domain, 17,397 sinks (run route-3)
+``pclk``             10 ns       APB register file, 433 sinks (run route-3)
+==================== =========== ===================================================
+
+* ``clk`` and ``pclk`` are asynchronous and need no phase relation. Every path
+  between them ends at a two-flop synchronizer or at a register that loads
+  after a synchronized level, and is bounded inside the block.
+* The port budgets count from the mean clock arrival at the block's own
+  registers, not from the clock pin. The chip's clock must therefore reach the
+  pin earlier than the neighbours' registers by about the block's insertion
+  delay (table under Views). The Liberty models carry that delay as clock tree path
+  arcs.
+* In shift mode both clocks run at 10 ns.
+
+Resets
+------
+
+``rst_n`` (main domain) and ``presetn`` (APB domain) are active low and may be
+asserted and released at any time relative to either clock. Each enters a
+two-flop synchronizer of its own clock. The path from each pin to its first
+stage is bounded to one ``clk`` period inside the block, so the chip's reset
+nets need no timing beyond reaching the pins.
+
+* Each reset must stay low for at least five ``pclk`` periods (50 ns), with
+  both clocks running. The length counts at the pins.
+* ``presetn`` resets the APB domain and also holds the main domain's control
+  in reset. All registers return to their reset values, a run in progress is
+  lost and the east FIFOs are emptied. ``pready`` stays low during the reset,
+  so an APB access then waits.
+* ``rst_n`` resets the main domain alone. The APB registers keep the
+  configuration, ``BUSY`` clears and ``STATUS.ABORTED`` is set if a run was in
+  progress. No interrupt is raised. A new START is refused until
+  ``STATUS.MAIN_RESET`` clears.
+* A reset reaches the ports within four ``clk`` cycles of ``rst_n`` falling,
+  and within three ``pclk`` periods and four ``clk`` cycles of ``presetn``
+  falling. A transfer that a port offers in that time may be withdrawn, with
+  valid falling before it took place. The neighbours must accept that, which
+  is the one exception to the usual valid/ready rules.
+
+The full behaviour, including the case where requests meet, is given in the
+interface specification (Where requests meet) and in the design plan (Clocks
+and resets).
+
+Streams
+-------
+
+The three streams are valid/ready at ``clk``. The west stream takes 16,384
+beats in a capture phase, with ``tie_ready`` high throughout the phase.
+
+The two east streams share one credit. The sequencer issues a sample only when
+both east FIFOs have room for everything in flight, so back-pressure on either
+stream pauses the whole filter phase. A sink that holds ``win_ready`` low
+stops ``ftie`` once the 16-result FIFO is full, which is after at least one
+whole window and at most two. The memory controller must therefore never make
+``win_ready`` wait for more ``ftie`` beats, or both streams stop for good.
+
+With both sinks always ready, a filter phase takes ``8 * (8192 + W)`` cycles
+plus the pipeline fill, about 2 samples per cycle (1,997 filtered samples per
+1,000 cycles in the bench workload run of signoff-1).
+
+Latency and alignment
+~~~~~~~~~~~~~~~~~~~~~
+
+The latency from the bank read to the transfer at the east port is at most 22
+cycles by the specification, the same for every lane. With ``ftie_ready`` high
+it is 21, 20, 19 and 18 cycles for slots 0 to 3 in both lanes, as the
+testbench measured on RTL and on the routed netlist in run signoff-1.
+
+The filtered stream carries no tags. The downstream block assigns samples by
+count: beat ``k`` of a round holds sample ``n = k`` of the round's eight
+segments, word ``2j + l`` for lane ``l`` and slot ``j``, and round 0 (8,192
+beats) is followed by round 1 (8,192 beats). Window results follow in the
+fixed segment order given in the interface specification (Window results).
+
+Port budgets
+------------
+
+The budgets are the delay outside the block, counted from the mean clock
+arrival at the block's registers. Hold is checked with a minimum outside delay
+of 0 on every clocked port. The first group comes from the specification, the
+rest are derived in the design plan (Port budgets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 8 10 10 16
+
+   * - ports
+     - dir
+     - clock
+     - outside
+     - source
+   * - ``tie_valid``, ``tie_data``
+     - in
+     - ``clk``
+     - 360 ps
+     - specification
+   * - ``ftie_valid``, ``ftie_data``, ``win_valid``, ``win_data``
+     - out
+     - ``clk``
+     - 400 ps
+     - specification
+   * - ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``
+     - in
+     - ``pclk``
+     - 4 ns
+     - specification
+   * - ``prdata``, ``pready``, ``pslverr``, ``irq``
+     - out
+     - ``pclk``
+     - 4 ns
+     - specification
+   * - ``tie_ready``
+     - out
+     - ``clk``
+     - 440 ps
+     - derived
+   * - ``ftie_ready``, ``win_ready``
+     - in
+     - ``clk``
+     - 400 ps
+     - derived
+   * - ``scan_in[0]`` to ``[14]``, ``scan_out[0]`` to ``[14]``
+     - both
+     - ``clk``
+     - 320 ps
+     - derived
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - both
+     - ``pclk``
+     - 4 ns
+     - derived
+
+In shift mode every clocked port keeps 40% of the 10 ns period (4 ns)
+outside. The block was timed with inputs driven by ``BUFx2_ASAP7_75t_R``, the
+clocks by ``BUFx4_ASAP7_75t_R``, and with loads of 4 fF on ``tie_ready``,
+20 fF on the east outputs and 10 fF on the north outputs. Stronger loads or
+weaker drivers need a new check of the block. Port skew was 18.8 ps in run
+signoff-1.
+
+Scan
+----
+
+Every flop is a scan flop on one of 16 chains. Chains 0 to 14 hold the
+``clk`` flops, chain ``k`` those of the ``k``-th of fifteen strips of the die
+from west to east, and chain 15 holds the ``pclk`` flops, so no chain mixes the clocks. Every clock gate takes
+``scan_en`` as its test enable.
+
+Shift is run as follows:
+
+* ``scan_en`` high for the whole shift, and low in functional operation. It
+  changes only between shift cycles, and its buffer tree settles within 6 ns.
+* Both clocks at 10 ns. Chain ``k`` shifts from ``scan_in[k]`` to
+  ``scan_out[k]``.
+* Every link of a chain inverts, because the scan flop has only an inverted
+  output. A chain with an odd number of flops returns the complement of what
+  was shifted in.
+
+The chains of the final netlist of run route-3:
+
+================================== ======== ======= ===============
+chains                             clock    flops   ``scan_out``
+================================== ======== ======= ===============
+0, 3, 6, 9, 12                     ``clk``  1,157   inverted
+1, 2, 4, 5, 7, 8, 10, 11, 13, 14   ``clk``  1,158   as shifted in
+15                                 ``pclk`` 433     inverted
+================================== ======== ======= ===============
+
+The project's own scan check (``make scan-check``) shifts a pattern through
+all 16 chains of the final netlist with both resets held high. The shift mode is the only test
+mode in the constraints. No test patterns are part of the hand-off.
+
+IR drop
+-------
+
+The specification allows a static drop of 3% on each rail (21 mV at 0.7 V).
+The drop inside the block and the drop of the chip's bumps, package and grid
+add up, so the 3% is split between the levels. The block was analysed from
+its feed points on the M9 straps:
+
+* Run signoff-1 (routed, layout of route-2) read 0.72% (5.0 mV) at 234.8 mW,
+  of which 188 mW are the banks.
+* Scaled to the 260 mW budget, that is about 0.8%.
+
+We therefore keep 1% (7 mV) of each rail for the block and leave 2% (14 mV)
+for the chip, from the supply to the block's feed points. The chip must hold
+its own drop within that share at every copy.
+
+Estimates and open items
+------------------------
+
+The bank's timing view is typical only and its power model is abstract.
+These figures are therefore estimates:
+
+* every slack and Liberty arc on a path through a bank, and so the slack
+  figures in the table under Views,
+* the block's power and its IR drop, and the share that follows from them.
+
+The design is not yet signed off, as the README's status says. The views were built from
+the layout of run route-3, which has not had a whole sign-off run of its own.
+The Liberty models have not yet been compared with flat timing of a chip
+level, because no chip level exists in this repository.

@@ -82,6 +82,8 @@ which runs the reference model's tests, the sign-off command on the specificatio
 lock, the design description and the testbench, synthesis and the layout flow at full
 size, the floorplan check and early sign-off on the placed design. `make signoff`
 rebuilds every stage from a clean checkout to GDS and runs the whole sign-off.
+`make handoff` writes the views for chip integration (GDS, abstract LEF, Liberty and
+SPEF for each corner, netlist and SDCs) to build/jtf/handoff/.
 
 The project needs the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), Verilator,
 Yosys, OpenROAD, KLayout, Python 3 with NumPy and pytest, and the sign-off command
@@ -96,6 +98,7 @@ the step each one runs are listed in [tools/README.rst](tools/README.rst).
 | [doc/plan.rst](doc/plan.rst) | design plan: units, record layout, schedule, lane arithmetic, latency, clocking and resets |
 | [doc/interface.rst](doc/interface.rst) | ports, streams, registers and the outcome where requests meet |
 | [doc/physical.rst](doc/physical.rst) | floorplan, pin order, power grid, clock plan and bus plan |
+| [doc/integration.rst](doc/integration.rst) | integration notes: views, outline, supplies, clocks and resets, scan, budgets |
 | [doc/design_review.rst](doc/design_review.rst) | review findings, fixes and the tests that cover them |
 | [runs/](runs/) | table of layout runs and a record of each run that decided something |
 | [signoff/](signoff/) | sign-off configuration, the specification's limits and the open items |
