@@ -9,6 +9,10 @@ SYNTH_VERSION := $(shell $(SYNTH_TOOL) --version 2>/dev/null)
 PNR := laypnr
 PNR_VERSION := $(shell $(PNR) -version 2>/dev/null)
 
+# Tree builder options: a 30 ps skew bound, and the banks' negative latency built as skew,
+# which clocks the banks ahead of their input registers.
+export CLOCK_TREE_ARGS = -max_skew 30 -latency_as_skew
+
 # SIMULATION
 SIM := poppy
 SIM_VERSION := $(shell $(SIM) --version 2>/dev/null)
