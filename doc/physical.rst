@@ -230,42 +230,43 @@ gets a clock latency of -80 ps before the tree is built, and the tree builder
 turns it into skew. The lead is made of cell and wire delay, so it shrinks at
 the fast corner by about half, and the fast corner is where the hold of the
 SRAM inputs binds. We therefore set it at the slow corner to 80 ps, which gives
-the 45 ps that the bank needs at FF. A first route with 45 ps at SS gave only
-20 to 30 ps at FF (runs/route-1.rst).
+about 46 ps at FF, the top of the plan's range. A first route with 45 ps at SS
+gave only 20 to 30 ps at FF (run route-1).
 
 Arrival by group on the routed layout with extracted parasitics (run
-route-2), late at SS and early at FF:
+route-3), late at SS and early at FF:
 
 ======================== ===== ======= ======= ======= =======
 group                    pins  SS mean SS skew FF mean FF skew
 ======================== ===== ======= ======= ======= =======
-band registers           15679 584 ps  49 ps   306 ps  18 ps
-channel registers        1686  582 ps  33 ps   306 ps  9 ps
-bank clock pins          32    499 ps  16 ps   260 ps  4 ps
-``pclk`` registers       433   218 ps  4 ps    111 ps  5 ps
+band registers           15679 586 ps  50 ps   306 ps  18 ps
+channel registers        1686  585 ps  32 ps   307 ps  9 ps
+bank clock pins          32    501 ps  15 ps   261 ps  4 ps
+``pclk`` registers       433   219 ps  3 ps    111 ps  6 ps
 ======================== ===== ======= ======= ======= =======
 
 In every column the bank clock pins lead the channel registers by 79 to
-92 ps at SS and by 46 to 47 ps at FF. ``scripts/clock_report.tcl`` writes
+92 ps at SS and by 46 to 48 ps at FF. ``scripts/clock_report.tcl`` writes
 these tables at every stage from the tree on.
 
 * ``clk`` has 17,397 sinks and 1,942 tree buffers in 13 to 22 levels. The
   lane gates, each with about 4,200 registers behind it, are reached up to
   270 ps before their registers, and the ungated registers wait for them.
 * ``pclk`` has 433 sinks and 27 buffers in five levels.
-* Timing repair at placement took the buffer off ten ports whose logic could
-  drive the pin itself. The clock tree stage puts one back on every port whose
-  net meets a cell other than a buffer, inverter or register, and keeps it.
+* Timing repair at placement takes the buffer off ports whose logic can drive
+  the pin itself. The clock tree stage puts a buffer on every port whose net
+  meets a cell other than a buffer or inverter, and keeps it. That gives 146
+  ports a buffer, most of them ports wired straight to a register.
 
 Hold
 ~~~~
 
-Hold repair adds about 11,800 buffers over the clock tree, global route and
-ECO stages. Of the endpoints that they serve, 4,550 are scan inputs. A chain
+Hold repair adds about 12,700 buffers over the clock tree, global route and
+ECO stages. Of the endpoints that they serve, 4,490 are scan inputs. A chain
 link has no logic, and at FF the 5% derate on the part of the tree that two
 neighbours do not share costs about as much as the flop's clock-to-output
 time. About 1,000 end at the inverters ahead of the bank inputs, so the lead
-alone does not cover every bank input, and 640 end at functional data inputs.
+alone does not cover every bank input, and 720 end at functional data inputs.
 
 Routing
 -------
@@ -275,20 +276,24 @@ supply mesh. The global router's capacity is cut by 25% on M2 to M7 and by
 50% on M2, whose tracks the M1 pins and the rail vias partly block.
 
 ============================= ===================================================
-figure (run route-2)          value
+figure (run route-3)          value
 ============================= ===================================================
-global route                  6 gcell edges over their adjusted capacity, all with
+global route                  5 gcell edges over their adjusted capacity, all with
                               free tracks, so no edge over its real capacity
-detailed route                0 violations after 6 iterations, 712 mm of wire
-ECO stage                     1,671 nets routed again, 0 violations
+detailed route                0 violations, 710 mm of wire
+ECO stage                     2,124 nets routed again, 0 violations
 ============================= ===================================================
 
 The map of global routing congestion is doc/jtf_congestion.png, the routed
-layout doc/jtf_routed.png. The banks read full on the map because their
-obstructions take the lower layers' capacity over them.
+layout doc/jtf_routed.png. The map comes from a second global route of the
+same placement with the same layers and adjustments, made where the picture is
+drawn. The banks read full on it because their obstructions take the lower
+layers' capacity over them.
 
-The ECO stage extracts the routed database and repairs what is left. Cells
-that repair neither adds nor resizes are locked, every net of a new or changed
+The ECO stage times the routed database with the detailed route stage's
+extraction, because extracting it again would drop the router's patches from
+the database that goes on, and repairs what is left. Cells that repair
+neither adds nor resizes are locked, every net of a new or changed
 cell loses its wires, and the router takes those nets again from an
 incremental global route. The final stage fills every gap in the rows with
 fillers and decaps of the neighbouring threshold, and writes the DEF, the

@@ -1,5 +1,4 @@
 import argparse
-import sys
 
 import klayout.db as db
 

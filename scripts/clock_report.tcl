@@ -2,11 +2,11 @@ set report [open $stage_dir/clock.rpt w]
 set dbu [$block getDbUnitsPerMicron]
 
 # BAND
-set band_bottom 0
-set band_top [[$block getCoreArea] yMax]
-set sram_cells [get_cells -filter "ref_name == $::env(SRAM_MASTER)" *]
 set core [$block getCoreArea]
 set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set band_bottom [$core yMin]
+set band_top [$core yMax]
+set sram_cells [get_cells -filter "ref_name == $::env(SRAM_MASTER)" *]
 foreach cell $sram_cells {
   set box [[sta::sta_to_db_inst $cell] getBBox]
   if {[$box yMin] > $core_middle} {
