@@ -12,54 +12,49 @@ block with a 1.25 GHz main clock and an APB configuration port.
 
 ## Targets and results
 
-Figures of the whole sign-off run signoff-1 (runs/signoff-1.rst), on the layout of
-run route-2, made by the flow at commit 4250a98. Figures that depend on the
-SRAM's typical-only timing view or on the 5 mW per bank estimate are estimates.
+Figures of the whole sign-off run signoff-2 (runs/signoff-2.rst), on the layout of
+run route-3, which the flow at commit 3e5b6e3 rebuilds from a clean checkout.
+Figures that depend on the SRAM's typical-only timing view or on the 5 mW per bank
+estimate are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| main clock `clk`, setup at SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | 0.8 ns, slack >= 0 | +34.5 ps (estimate on bank paths) | signoff-1 |
-| hold at SS and at FF, 8 ps uncertainty | slack >= 0 | +22.3 ps at SS, +8.4 ps at FF | signoff-1 |
-| APB clock `pclk`, asynchronous | 10 ns | met in both modes | signoff-1 |
-| scan shift, both clocks | 10 ns | setup +90 ps, hold +8.4 ps; 16 chains shift a pattern through | signoff-1, `make scan-check` |
-| west input delay | 360 ps | met, port skew 18.8 ps | signoff-1 |
-| east output delay | 400 ps | met | signoff-1 |
-| APB input and output delay | 40% of 10 ns | met | signoff-1 |
-| latency, bank read to east port, equal across lanes | at most 22 cycles | 21, 20, 19, 18 by slot on RTL and on the routed netlist | bench workload run, RTL and gate level |
+| main clock `clk`, setup at SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | 0.8 ns, slack >= 0 | +22.0 ps (estimate on bank paths) | signoff-2 |
+| hold at SS and at FF, 8 ps uncertainty | slack >= 0 | +21.4 ps at SS, +7.7 ps at FF | signoff-2 |
+| APB clock `pclk`, asynchronous | 10 ns | met in both modes | signoff-2 |
+| scan shift, both clocks | 10 ns | setup +68.4 ps, hold +7.7 ps; 16 chains shift a pattern through | signoff-2, `make scan-check` |
+| west input delay | 360 ps | met, port skew 17.6 ps | signoff-2 |
+| east output delay | 400 ps | met | signoff-2 |
+| APB input and output delay | 40% of 10 ns | met | signoff-2 |
+| latency, bank read to east port, equal across lanes | at most 22 cycles | 21, 20, 19, 18 by slot on RTL and on the routed netlist | bench workload run on RTL and at gate level |
 | filter rate | at least 1,980 per 1,000 cycles | 1,997 | bench workload run |
-| outline, square at 63% starting utilization | fixed at RTL freeze | die 438.48 um, core 434.16 um, 63.1% at start, 65.2% routed | doc/physical.rst, signoff-1 |
+| outline, square at 63% starting utilization | fixed at RTL freeze | die 438.48 um, core 434.16 um, 63.1% at start, 65.3% routed | doc/physical.rst, signoff-2 |
 | pin edges | record west, outputs east, APB, clocks, resets and scan north | as specified | `make check-floorplan` |
-| signal layers | M1 to M7; power M8, M9 | M2 to M7 signals, M8 and M9 power mesh | signoff-1 routing |
-| SLVT share | at most 35% of cells | 5.0% (route-2), 7.8% (route-3) | `make vt-share` |
-| static IR drop | within 3% per rail, 5 mW per bank | 0.72% (5.0 mV) at 234.8 mW (estimate) | signoff-1 |
-| DRC and LVS | no error class beyond a stock block's | pass | signoff-1 |
+| signal layers | M1 to M7; power M8, M9 | M2 to M7 signals, M8 and M9 power mesh | signoff-2 routing |
+| SLVT share | at most 35% of cells | 7.8% | `make vt-share` |
+| static IR drop | within 3% per rail, 5 mW per bank | 0.80% (5.6 mV) at 235.6 mW (estimate) | signoff-2 |
+| DRC and LVS | no error class beyond a stock block's | pass | signoff-2 |
 | full scan and clock gating | throughout | every flop on a chain, 81 clock gates | `make scan-check`, synthesis |
 
 ## Status
 
-Not signed off. The first whole sign-off run (signoff-1) gave SIGNOFF FAIL with
-three failing checks, each since fixed or listed:
+Not signed off yet. The whole sign-off run signoff-2 on the current layout
+passed 28 checks and failed only `record`, because the open item `jtf:record`
+no longer covered a failure once that run had written runs/signoff.csv. The row
+was removed with its file, so no open item is listed and no check is known to fail, but no
+whole run has ended in SIGNOFF PASS yet. `make signoff` is the next run.
 
-* `electrical`: `presetn` met its synchronizer with no buffer. The clock tree
-  stage now keeps a buffer on every port (run route-3).
-* `structure`: the ignored byte-address bits `paddr[1:0]` were unread. They
-  are now listed with the interface's reason.
-* `record`: no figures were recorded yet. This stays open in signoff/pending
-  until a whole run with `--record` (`make signoff`) is committed.
-
-Every other check passed: timing in both modes at SS, TT and FF, clocks,
-electrical limits but the one port, routing, DRC, LVS, power, IR drop,
-equivalence, crossings, gate-level simulation, coverage (99.5% of lines,
-98.3% of branches) and mutants (29 of 30 caught after the coefficient run was
-added; the survivor changes only a station clock gate's enable, which no port
-shows).
+The first whole run, signoff-1, had failed `electrical` (no buffer at
+`presetn`) and `structure` (the ignored `paddr[1:0]`); both are closed
+(runs/route-3.rst, signoff/jtf.toml). Coverage is 99.5% of lines and 99.3% of
+branches, and 29 of 30 mutants are caught.
 
 RTL freeze: the RTL is frozen at commit 32c9422, the last commit that changed
 rtl/. The frozen outline is a square die of 438.48 um with a core of
 434.16 um, at 63.1% starting utilization. Later RTL changes need a reason
 from a report, a review or a failing test.
 
-Open items are listed in [signoff/pending](signoff/pending). The design is one
+Open items, when there are any, stand in signoff/pending. The design is one
 flat level, so flat timing across a hierarchy does not apply.
 
 Known weaknesses, written down rather than fixed:
