@@ -59,3 +59,21 @@ min = 1980
 [[goal]]
 figure = "bench_latency_cycles"
 max = 22
+
+# OUTLINE, FIXED AT RTL FREEZE
+# A square die of 438.48 um (core 434.16 um), from 63.1% starting utilization of the first full netlist.
+
+[[goal]]
+figure = "die_width_um"
+min = 438.47
+max = 438.49
+
+[[goal]]
+figure = "die_height_um"
+min = 438.47
+max = 438.49
+
+[[goal]]
+figure = "die_area_um2"
+min = 192264
+max = 192266
