@@ -171,15 +171,28 @@ module jtf_east #(
   end
 
   // CHECKS
-  lanes_in_step: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+`ifndef SYNTHESIS
+  // A random start state need not be reachable, so the checks wait for the first reset to end.
+  logic reset_done;
+
+  initial reset_done = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst === 1'b1) begin
+      reset_done <= 1'b1;
+    end
+  end
+
+  lanes_in_step: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_done)
     lane_tag[LANES-1].valid == lane_tag[0].valid && (!lane_tag[0].valid || lane_tag[LANES-1].slot == lane_tag[0].slot));
-  result_spacing: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  result_spacing: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_done)
     |(result_valid & result_held & ~(LANES'(result_write) << write_lane)) == 1'b0);
-  beats_within_room: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  beats_within_room: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_done)
     beats_reserved <= BEAT_COUNT_W'(BEAT_ROOM) && !(beats_reserved == '0 && ftie_valid));
-  results_within_room: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  results_within_room: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_done)
     results_reserved <= RESULT_COUNT_W'(RESULT_ROOM) && !(results_reserved == '0 && win_valid));
-  issue_with_credit: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  issue_with_credit: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_done)
     issue |-> credit);
+`endif
 
 endmodule

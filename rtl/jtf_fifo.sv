@@ -84,7 +84,20 @@ module jtf_fifo #(
   end
 
   // CHECKS
-  no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+`ifndef SYNTHESIS
+  // A random start state need not be reachable, so the checks wait for the first reset to end.
+  logic reset_done;
+
+  initial reset_done = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst === 1'b1) begin
+      reset_done <= 1'b1;
+    end
+  end
+
+  no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_done)
     write |-> !full || load);
+`endif
 
 endmodule

@@ -326,11 +326,24 @@ module jtf_reduce (
   end
 
   // CHECKS
-  no_overwrite: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+`ifndef SYNTHESIS
+  // A random start state need not be reachable, so the checks wait for the first reset to end.
+  logic reset_done;
+
+  initial reset_done = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst === 1'b1) begin
+      reset_done <= 1'b1;
+    end
+  end
+
+  no_overwrite: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_done)
     closes |-> !waiting[slot] && !(root_active && root_slot == slot));
-  no_early_start: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  no_early_start: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_done)
     root_start |-> !root_busy);
-  square_bit_one: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  square_bit_one: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_done)
     input_valid |-> !high_product[1] && !low_product[1]);
+`endif
 
 endmodule
