@@ -13,6 +13,10 @@ PNR_VERSION := $(shell $(PNR) -version 2>/dev/null)
 # which clocks the banks ahead of their input registers.
 export CLOCK_TREE_ARGS = -max_skew 30 -latency_as_skew
 
+# Hold repair pads only the ends that miss the hold margin; by default it also pads ends that
+# meet it narrowly.
+export HOLD_REPAIR_ARGS = -hold_missed_only
+
 # SIMULATION
 SIM := poppy
 SIM_VERSION := $(shell $(SIM) --version 2>/dev/null)
