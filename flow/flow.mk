@@ -78,18 +78,20 @@ export CLOCK_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 export CLOCK_TREE_ARGS ?=
 export PORT_BUFFER = BUFx4_ASAP7_75t_R
 export SRAM_CLOCK_PIN = clk
-export SRAM_CLOCK_LEAD = 80
+export SRAM_CLOCK_LEAD = 130
+export PORT_INPUT_LEAD = 50
 export CTS_SETUP_MARGIN = 0
 export HOLD_MARGIN = 5
 CLOCK_TREE_VARS = FAST_LIBS PORT_BUFFER CLOCK_WIRE_LAYER CLOCK_BUFFERS CLOCK_ROOT_BUFFER CLOCK_TREE_ARGS SRAM_CLOCK_PIN \
-  SRAM_CLOCK_LEAD CTS_SETUP_MARGIN HOLD_MARGIN
+  SRAM_CLOCK_LEAD PORT_INPUT_LEAD CTS_SETUP_MARGIN HOLD_MARGIN HOLD_REPAIR_ARGS SCAN_CHAINS
 ROUTE_FILES = flow/scenes.tcl flow/summary.tcl scripts/clock_report.tcl
+SCAN_ORDER_FILES = flow/scan_common.tcl flow/scan_order.tcl
 
 # GLOBAL ROUTE
 export ROUTE_ADJUSTMENT = 0.25
 export ROUTE_ADJUSTMENT_LOWEST = 0.5
 export ROUTE_SETUP_MARGIN = 0
-GLOBAL_ROUTE_VARS = FAST_LIBS ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_LOWEST ROUTE_SETUP_MARGIN HOLD_MARGIN
+GLOBAL_ROUTE_VARS = FAST_LIBS ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_LOWEST ROUTE_SETUP_MARGIN HOLD_MARGIN HOLD_REPAIR_ARGS
 
 # DETAILED ROUTE AND ECO
 export ROUTE_GUIDES = $(JTF_BUILD)/global_route/jtf.guide
@@ -97,7 +99,7 @@ export EXTRACTION_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 export ECO_SETUP_MARGIN = 0
 DETAIL_ROUTE_VARS = FAST_LIBS ROUTE_GUIDES EXTRACTION_RULES
 export ROUTED_SPEF = $(JTF_BUILD)/detail_route/jtf.spef
-ECO_VARS = FAST_LIBS EXTRACTION_RULES ROUTED_SPEF ECO_SETUP_MARGIN HOLD_MARGIN
+ECO_VARS = FAST_LIBS EXTRACTION_RULES ROUTED_SPEF ECO_SETUP_MARGIN HOLD_MARGIN HOLD_REPAIR_ARGS
 
 # FINAL
 # Each threshold flavour has its own fillers, so that the implant runs on beside its cells.
@@ -131,9 +133,9 @@ $(eval $(call flow_stage,scan_swap,$(JTF_BUILD)/floorplan/jtf.odb,$(JTF_BUILD)/f
 $(eval $(call flow_stage,taps,$(JTF_BUILD)/scan_swap/jtf.odb,$(JTF_BUILD)/scan_swap/jtf.def,$(TAPS_VARS)))
 $(eval $(call flow_stage,power_grid,$(JTF_BUILD)/taps/jtf.odb,$(JTF_BUILD)/taps/jtf.def,$(POWER_GRID_VARS)))
 $(eval $(call flow_stage,global_place,$(JTF_BUILD)/power_grid/jtf.odb,$(JTF_BUILD)/power_grid/jtf.def,$(GLOBAL_PLACE_VARS)))
-$(eval $(call flow_stage,scan_stitch,$(JTF_BUILD)/global_place/jtf.odb,$(JTF_BUILD)/global_place/jtf.def,$(SCAN_STITCH_VARS)))
+$(eval $(call flow_stage,scan_stitch,$(JTF_BUILD)/global_place/jtf.odb,$(JTF_BUILD)/global_place/jtf.def flow/scan_common.tcl,$(SCAN_STITCH_VARS)))
 $(eval $(call flow_stage,detail_place,$(JTF_BUILD)/scan_stitch/jtf.odb,$(JTF_BUILD)/scan_stitch/jtf.def,$(DETAIL_PLACE_VARS)))
-$(eval $(call flow_stage,clock_tree,$(JTF_BUILD)/detail_place/jtf.odb,$(JTF_BUILD)/detail_place/jtf.def $(ROUTE_FILES),$(CLOCK_TREE_VARS)))
+$(eval $(call flow_stage,clock_tree,$(JTF_BUILD)/detail_place/jtf.odb,$(JTF_BUILD)/detail_place/jtf.def $(ROUTE_FILES) $(SCAN_ORDER_FILES),$(CLOCK_TREE_VARS)))
 $(eval $(call flow_stage,global_route,$(JTF_BUILD)/clock_tree/jtf.odb,$(JTF_BUILD)/clock_tree/jtf.def $(ROUTE_FILES),$(GLOBAL_ROUTE_VARS)))
 $(eval $(call flow_stage,detail_route,$(JTF_BUILD)/global_route/jtf.odb,$(JTF_BUILD)/global_route/jtf.def $(ROUTE_GUIDES) $(ROUTE_FILES),$(DETAIL_ROUTE_VARS)))
 $(eval $(call flow_stage,eco,$(JTF_BUILD)/detail_route/jtf.odb,$(JTF_BUILD)/detail_route/jtf.def $(ROUTED_SPEF) $(ROUTE_FILES),$(ECO_VARS)))
@@ -171,3 +173,11 @@ congestion-picture: $(JTF_BUILD)/global_route/jtf.odb
 placed-picture: $(JTF_BUILD)/detail_place/jtf.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED_DEF) PICTURE=$(CURDIR)/doc/jtf_placed.png \
 	  PICTURE_RESOLUTION=0.8 $(OPENROAD) -exit -no_splash flow/picture.tcl > $(JTF_BUILD)/detail_place/picture.log 2>&1
+
+# HOLD BUFFERS BY CLASS
+HOLD_DEF ?= $(JTF_BUILD)/final/jtf.def
+.PHONY: hold-buffers
+hold-buffers:
+	HOLD_DEF=$(HOLD_DEF) $(OPENROAD) -exit -no_splash scripts/hold_buffers.tcl 2>&1 | \
+	  sed -n '/^class /,/^all hold buffers/p' | tee $(dir $(HOLD_DEF))hold_buffers.rpt | grep -q '^all hold buffers'
+	@cat $(dir $(HOLD_DEF))hold_buffers.rpt
