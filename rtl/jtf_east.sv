@@ -173,12 +173,24 @@ module jtf_east #(
   // CHECKS
 `ifndef SYNTHESIS
   // A random start state need not be reachable, so the checks wait for the first reset to end.
+  // rst counts as a reset once it has held for 32 cycles. A random start can raise it for one
+  // pclk period and the synchronizer stages at most, and the shortest reset holds it for five
+  // pclk periods.
+  int unsigned reset_cycles;
   logic reset_done;
 
-  initial reset_done = 1'b0;
+  initial begin
+    reset_cycles = 0;
+    reset_done = 1'b0;
+  end
 
   always @(posedge clk) begin
     if (rst === 1'b1) begin
+      reset_cycles <= reset_cycles + 1;
+    end else begin
+      reset_cycles <= 0;
+    end
+    if (reset_cycles >= 32) begin
       reset_done <= 1'b1;
     end
   end
