@@ -7,3 +7,8 @@ sim_run = $(SIM) sim $(addprefix -f ,$(1)) --top $(2) --seed $(SIM_SEED) --threa
 
 # Netlists run with zero delay, without the cell models' specify blocks.
 SIM_GATE_OPTIONS := -nospecify
+
+# $(call sim_random_start,MODULE,SEED) starts every register and memory in the
+# instances of MODULE from two-state values drawn from SEED, while the rest of
+# the run keeps four states.
+sim_random_start = --two-state=random:$(2) --two-state-module $(1)
