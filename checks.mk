@@ -74,6 +74,79 @@ xprop: $(NETLIST) $(VT_MODELS)
 	$(call xprop_run,rtl,$(RTL_FILES) $(SEQ_MODEL) $(SRAM_MODEL),)
 	$(call xprop_run,netlist,$(CELL_MODELS) $(SRAM_MODEL) $(NETLIST),$(SIM_GATE_OPTIONS))
 
+# TESTBENCH IN THE SIMULATOR
+# The bench runs with its SRAM model on the RTL or on a netlist of kit cells. A
+# run passes when the simulator exits without error and the bench prints BENCH
+# PASS. $(call bench_run,NAME,FILES,TESTS,OPTIONS,VERDICT) runs each test into
+# $(BENCH_DIR)/NAME/TEST.log and prints its lines that match BENCH_SHOW. The
+# shell test VERDICT then decides, with the count of failed runs in $$failed.
+BENCH_DIR := $(CHECK_DIR)/bench
+BENCH_SOURCES := tb/jtf_tb_log_pkg.sv tb/fakeram7_2048x39.sv tb/jtf_tb_model_pkg.sv tb/jtf_tb.sv
+BENCH_TESTS := $(shell python3 -c 'import json; print(" ".join(a.split("=")[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_SHOW := ^(BENCH|MISMATCH|ERROR)
+BENCH_PLUSARGS ?=
+RTL_SIM_FILES = $(RTL_FILES) $(SEQ_MODEL)
+NETLIST_SIM_FILES = $(CELL_MODELS) $(NETLIST)
+
+define bench_run
+	@rm -rf $(BENCH_DIR)/$(1)
+	@mkdir -p $(BENCH_DIR)/$(1)
+	@printf '%s\n' $(2) > $(BENCH_DIR)/$(1)/files.f
+	@failed=0; for test in $(3); do \
+	  log=$(BENCH_DIR)/$(1)/$$test.log; status=0; \
+	  $(call sim_run,$(BENCH_DIR)/$(1)/files.f,jtf_tb,$(4) +test=$$test $(BENCH_PLUSARGS)) > $$log 2>&1 || status=$$?; \
+	  echo "$(1) $$test (exit $$status)"; grep -E '$(BENCH_SHOW)' $$log | awk '/^(MISMATCH|ERROR)/ { shown++ } shown <= 20 || !/^(MISMATCH|ERROR| +Time:)/'; \
+	  if [ $$status -ne 0 ] || ! grep -qx 'BENCH PASS' $$log || grep -q '^BENCH FAIL' $$log; then failed=$$((failed + 1)); fi; \
+	done; \
+	$(5)
+endef
+
+# LATENCY
+# The workload run on the RTL and on the netlist prints the latency of every
+# lane and slot from the bank read to the east port.
+.PHONY: latency
+
+latency: BENCH_SHOW := ^(BENCH|MISMATCH|ERROR|FIGURE latency|latency|  )
+latency: $(NETLIST) $(VT_MODELS)
+	$(call bench_run,latency-rtl,$(RTL_SIM_FILES) $(BENCH_SOURCES),workload,,test $$failed -eq 0)
+	$(call bench_run,latency-netlist,$(NETLIST_SIM_FILES) $(BENCH_SOURCES),workload,$(SIM_GATE_OPTIONS),test $$failed -eq 0)
+
+# COLUMN CLOCK GATES
+# A monitor bound to the kit's clock gate cell and to the SRAM model checks
+# every column's port, SRAM and station clock against the SRAM accesses. It
+# needs the gate cells as instances, which the RTL and the layout's netlist
+# keep.
+GATE_MONITOR := tests/clock_gates/jtf_gate_monitor.sv
+GATE_RTL_TESTS ?= $(BENCH_TESTS)
+GATE_NETLIST_TESTS ?= workload main_reset
+GATE_VERDICT = test $$failed -eq 0 && ! grep -L -E '^clock gates: [1-9][0-9]* cycles checked, [0-9]+ at rest, 0 mismatches$$' \
+  $(BENCH_DIR)/gates-$(1)/*.log | grep .
+
+.PHONY: clock-gates
+
+clock-gates: BENCH_SHOW := ^(BENCH|MISMATCH|ERROR|clock gates)
+clock-gates: $(NETLIST) $(VT_MODELS)
+	$(call bench_run,gates-rtl,$(RTL_SIM_FILES) $(BENCH_SOURCES) $(GATE_MONITOR),$(GATE_RTL_TESTS),,$(call GATE_VERDICT,rtl))
+	$(call bench_run,gates-netlist,$(NETLIST_SIM_FILES) $(BENCH_SOURCES) $(GATE_MONITOR),$(GATE_NETLIST_TESTS),$(SIM_GATE_OPTIONS),$(call GATE_VERDICT,netlist))
+
+# RANDOM START
+# The reset tests and the workload on the RTL from random two-state contents
+# of every register and memory of the design, before the first reset.
+RANDOM_START_TESTS ?= main_reset apb_reset workload
+RANDOM_START_SEEDS ?= 1 2 3
+
+.PHONY: random-start
+
+random-start:
+	@failed=0; for seed in $(RANDOM_START_SEEDS); do \
+	  $(MAKE) --no-print-directory random-start-seed RANDOM_START_SEED=$$seed || failed=$$((failed + 1)); \
+	done; test $$failed -eq 0
+
+.PHONY: random-start-seed
+random-start-seed: BENCH_SHOW := ^(BENCH|MISMATCH|ERROR| +Time:)
+random-start-seed:
+	$(call bench_run,random-start-$(RANDOM_START_SEED),$(RTL_SIM_FILES) $(BENCH_SOURCES),$(RANDOM_START_TESTS),$(call sim_random_start,$(DESIGN),$(RANDOM_START_SEED)),test $$failed -eq 0)
+
 # THRESHOLD MIX
 # The SLVT limit of the specification, as a share of the logic cells.
 SLVT_MAX_PCT := 35

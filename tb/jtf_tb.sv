@@ -100,7 +100,31 @@ module jtf_tb;
     $display("[%0.1f ns] %s", $realtime, text);
   endfunction
 
+  // Latency by lane and slot over every sample that left the east port with
+  // both sinks ready
+  function automatic void report_latency();
+    $display("latency from bank read to east port in cycles, limit %0d", latency_limit);
+    $display("  lane  slot  samples    min  max");
+    for (int lane = 0; lane < LANES; lane++)
+      for (int slot = 0; slot < 4; slot++)
+        $display("  %4d  %4d  %7d  %5d  %3d", lane, slot, latency_samples[lane][slot], latency_min[lane][slot],
+                 latency_max[lane][slot]);
+    for (int slot = 0; slot < 4; slot++)
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (latency_max[lane][slot] > latency_limit)
+          fail($sformatf("latency of lane %0d slot %0d reaches %0d cycles, above %0d", lane, slot,
+                         latency_max[lane][slot], latency_limit));
+        if (latency_samples[lane][slot] != latency_samples[0][slot] || latency_min[lane][slot] != latency_min[0][slot] ||
+            latency_max[lane][slot] != latency_max[0][slot])
+          fail($sformatf("latency of slot %0d differs between lane 0 (%0d to %0d) and lane %0d (%0d to %0d)", slot,
+                         latency_min[0][slot], latency_max[0][slot], lane, latency_min[lane][slot],
+                         latency_max[lane][slot]));
+      end
+  endfunction
+
   task automatic finish_run();
+    if (latency_count > 0)
+      report_latency();
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -112,6 +136,8 @@ module jtf_tb;
 
   always @(posedge clk)
     if (failures > 400) begin
+      if (latency_count > 0)
+        report_latency();
       $display("BENCH FAIL too many mismatches, first: %s", first_failure);
       $finish;
     end
@@ -244,6 +270,10 @@ module jtf_tb;
   longint read_ps [SEGMENTS][SEGMENT_LEN];
   int max_latency = 0;
   int latency_count = 0;
+  int latency_limit = 22;           // cycles from a bank read to the east port
+  int latency_min [LANES][4];
+  int latency_max [LANES][4];
+  int latency_samples [LANES][4];
 
   // Read schedule
   bit reads_armed = 0;
@@ -411,13 +441,19 @@ module jtf_tb;
           fail($sformatf("read of segment %0d sample %0d is off the clock grid", segment, n));
         latency[lane] = int'((now_ps() - read_time) / clk_period_ps);
         if (expect_latency) begin
-          if (latency[lane] > 22)
-            fail($sformatf("latency %0d of segment %0d sample %0d exceeds 22 cycles", latency[lane], segment, n));
+          if (latency[lane] > latency_limit)
+            fail($sformatf("latency %0d of segment %0d sample %0d exceeds %0d cycles", latency[lane], segment, n,
+                           latency_limit));
           if (latency[lane] != 21 - slot)
             fail($sformatf("latency %0d of segment %0d sample %0d (slot %0d), expected %0d", latency[lane], segment, n,
                            slot, 21 - slot));
           if (latency[lane] > max_latency)
             max_latency = latency[lane];
+          if (latency_samples[lane][slot] == 0 || latency[lane] < latency_min[lane][slot])
+            latency_min[lane][slot] = latency[lane];
+          if (latency_samples[lane][slot] == 0 || latency[lane] > latency_max[lane][slot])
+            latency_max[lane][slot] = latency[lane];
+          latency_samples[lane][slot]++;
           latency_count++;
         end
       end
@@ -1219,8 +1255,8 @@ module jtf_tb;
     note($sformatf("%s: %0d filter reads in %0d cycles", what, figure_reads, figure_filter_cycles));
     if (rate < 1980)
       fail($sformatf("%s: filter rate %0d reads per 1000 cycles, below 1980", what, rate));
-    if (max_latency > 22)
-      fail($sformatf("%s: latency %0d cycles exceeds 22", what, max_latency));
+    if (max_latency > latency_limit)
+      fail($sformatf("%s: latency %0d cycles exceeds %0d", what, max_latency, latency_limit));
   endtask
 
   task automatic test_workload();
@@ -1959,6 +1995,7 @@ module jtf_tb;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("latency_limit=%d", latency_limit));
     minimum_reset_ns = 5.0 * pclk_period_ns;
     case (test_name)
       "workload":     watchdog_us = 200.0;
