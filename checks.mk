@@ -166,3 +166,11 @@ equiv: $(NETLIST) $(SYNTH_NETLIST)
 	@EQUIV_DIR=$(EQUIV_DIR) EQUIV_NETLIST=$(NETLIST) EQUIV_TOP=$(DESIGN) EQUIV_LIBS="$(SLOW_LIBS)" \
 	  EQUIV_CLOCKS="$(CHECK_CLOCKS)" EQUIV_HOLD="scan_en=0" EQUIV_REMOVE_PORTS="scan_out" \
 	  EQUIV_HINTS=$(SYNTH_DIR)/stages $(EQUIV_RUN) $(RTL_FILES)
+
+# BUS LENGTHS
+# Routed wire of every bus of the bus plan, by layer, with its longest bit.
+BUS_DEF ?= $(JTF_BUILD)/final/jtf.def
+
+.PHONY: bus-lengths
+bus-lengths: $(BUS_DEF)
+	python3 scripts/bus_lengths.py --def $(BUS_DEF) --lef $(CELL_LEFS) $(SRAM_LEF)

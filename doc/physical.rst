@@ -323,43 +323,64 @@ Bus plan
 --------
 
 Every bus between the west port, the banks, the lanes and the east port is
-listed below with its registers (stations), its placed span in run place-7,
-the layers it is planned on and its repeaters. Horizontal runs use M4 and M6,
-runs up and down the channels M5 and M7. Repeaters follow the placed trial of
-the repeater record (runs/repeater-trial.rst): one every 150 um, of the BUFx8
-to BUFx12f size, about 50 to 66 ps per 100 um at SS.
+listed below with its registers (stations), the region in which each station
+is placed, the layers that its wires take and its repeaters. Horizontal runs
+take M4 and M6, vertical runs M5 and M7, and the lower layers carry the short
+connections near the cells. A hop longer than 150 um gets a repeater at
+least every 150 um, after the placed trial of the repeater record
+(runs/repeater-trial.rst), which gives 50 to 66 ps per 100 um at SS.
 
-================ ============= =============================== ================================= ========== ===============
-bus              width         path and stations               placed (um)                       layers     repeaters
-================ ============= =============================== ================================= ========== ===============
-record in        128 + valid   west pins to the input          input register within 20 of the   M4         none
-                 and ready     register                        west edge
-write, band      175 (4 x 39   input register, encoder,        encoder and stations at x 184 to  M4, M6     one on the
-                 data, 11      station 1, station 2 at the     230, band middle                             190 um hop to
-                 address, 8    middle of the band                                                           the encoder
+================ ============= =============================== ================================= ============== ===========
+bus              width         path and stations               placed                            layers         repeaters
+================ ============= =============================== ================================= ============== ===========
+record in        128 + valid   west pins to the input register input register within 20 um of    M2 to M5,      none
+                 and ready                                     the west edge                     short wires
+write, band      175 (4 x 39   input register, encoder,        encoder and both stations within  M4, M6         on the hop
+                 data, 11      station 1, station 2 at the     one column pitch of the middle                   to the
+                 address, 8    middle of the band                                                               encoder
                  strobes)
-write, banks     175 to each   station 2 to the bank input     up to 190 along the band and 210  M6, then   two on the
-                 column        registers beside the SRAM pins  up a channel                      M5 and M7  longest
-read address     11 + 4        sequencer request, column       address registers along the band  M4, then   none
-                 enables, per  read address register, bank     under their columns               M5 and M7
-                 column        input register
-bank read        39 per bank   SRAM read data (lowest 68 um    capture registers in the band     M4, then   none
-                               of the bank) to the capture     under their column, 65 from the   M5
-                               register with the pair mux      read pins at the median, 172 at
-                                                               most
-column read      8 x 39        capture, column register        stations of columns 0 to 3 under  M4, M6     one on the
-                               (north or south pair), band     their column, of 4 to 7 between              hops over
-                               station, lane select register   column and lane select (x 199)               150 um
-lane out         16 + tag per  lane output register, east      lanes at x 130 to 310, east       M4, M6     none
-                 lane          station                         station at x 409
-east out         128, 64 and   FIFO output registers at the    within 20 of the east edge        M4         none
-                 valid, ready  east pins
-================ ============= =============================== ================================= ========== ===============
+write, banks     175 to each   station 2 to the bank input     bank input registers in their     M6, then M5    on every
+                 column        registers beside the SRAM pins  bank's channel                    and M7         hop
+read address     11 + 4        sequencer request, column       column registers in the band,     M4 and M6,     on hops
+                 enables, per  read address register, bank     between their column and the      then M3, M5    over 150 um
+                 column        input register                  sequencer                         and M7
+bank read        39 per bank   SRAM read data (lowest 68 um    capture registers in the band     M4, then M3,   on hops
+                               of the bank) to the capture     under their column                M5 and M7      over 150 um
+                               register with the pair mux
+column read      8 x 39        capture, column register        column registers and band         M4 and M6, M3  on hops
+                               (north or south pair), band     stations in the band between      and M5 across  over 150 um
+                               station, lane select register   their column and the lane         the band
+                                                               select, lane select within one
+                                                               column pitch of the middle
+lane out         16 + tag per  lane output register, east      lane output registers in the      M4, M6         none
+                 lane          station                         band, east station between them
+                                                               and the east edge
+east out         128, 64 and   FIFO output registers at the    within 20 um of the east edge     M2 to M4,      none
+                 valid, ready  east pins                                                         short wires
+================ ============= =============================== ================================= ============== ===========
+
+The regions are derived from the floorplan sizes. The edge reach of 20 um is
+twice the offset of the west input block (``WEST_INPUT_OFFSET``), and a
+column pitch is two banks and a channel (54.27 um). A register lies between
+its column and a group when its x lies between the column's span and the
+group's span. Every region other than the channel lies in the band.
 
 The placement follows the plan because three groups are placed by query
 before global placement: the bank input registers beside their pins, the
 second write station at the middle of the band and the west input register
-beside the west pins. The rest is left to the placer. The CI check holds the
-placed design to this plan: every bank input register lies in its bank's
-channel, the read capture lies in the band under its column, and the port
-registers lie within 30 um of their edges.
+beside the west pins. The rest is left to the placer, whose timing repair
+also puts in the repeaters. It sizes them for timing, mostly ``INVx1`` to
+``BUFx6f``, smaller than the trial's ``BUFx8`` to ``BUFx12f``.
+
+The CI check (``make check-floorplan``) holds the placed design to the table.
+It finds each station by register name and checks its count and region. It
+then follows every bit from one station to the next through buffers and
+logic, and on every hop longer than 150 um no cell may lie farther than
+150 um (Manhattan, centre to centre) from the cell that drives it.
+
+The router chooses the layer of each wire by its direction and length, and
+the flow gives no bus a layer range of its own, because the router takes one
+range for all signals and one for clocks. The layers in the table are
+therefore those measured on the routed layout by ``make bus-lengths``, which
+gives each bus's wire length by layer and its longest bit. Setup was met with
+the router's choice (run route-3, runs/busplan-1.rst).

@@ -11,8 +11,11 @@ PLACED_UTILIZATION_MAX = 75.0
 SCAN_CHAINS = 16
 BANKS = 32
 COLUMNS = 8
+LANES = 2
+CODE_BITS = 39
+ADDRESS_BITS = 11
+REPEATER_SPACING = 150.0
 FLUSH_TOLERANCE = 0.048
-EDGE_REACH = 30.0
 WEST_PORTS = ("tie_",)
 EAST_PORTS = ("ftie_", "win_")
 NORTH_PORTS = ("clk", "pclk", "rst_n", "presetn", "paddr", "psel", "penable", "pwrite", "pwdata",
@@ -256,62 +259,315 @@ def check_banks(design, masters, sram, core):
         passed(f"{BANKS} banks in {COLUMNS} columns, flush, pins to the channels, read data to the band")
 
 
-def check_bus_plan(design, masters, sram, core):
+# BUS PLAN
+# Station groups of each bus by register name, with their count and region.
+# The west and east regions reach twice the west input block's offset from the
+# core edge, and "toward" a group means between the register's own column and
+# that group.
+BUS_GROUPS = {
+    "record pins": (r"PIN tie_data\[", 128, None),
+    "input register": (r"u_west\.input_data\[", 128, "west"),
+    "encoder": (r"u_west\.encode_(data|address|strobe)\[", 4 * CODE_BITS + ADDRESS_BITS + COLUMNS, "middle"),
+    "write station 1": (r"u_west\.first_station_(data|address|strobe)\[", 4 * CODE_BITS + ADDRESS_BITS + COLUMNS,
+                        "middle"),
+    "write station 2": (r"u_west\.write_(data|address|strobe)\[", 4 * CODE_BITS + ADDRESS_BITS + COLUMNS, "middle"),
+    "bank input": (r"gen_bank\[\d+\]\.u_bank\.(data|address|chip_enable|write_select)\b",
+                   BANKS * (CODE_BITS + ADDRESS_BITS + 2), "channel"),
+    "bank address": (r"gen_bank\[\d+\]\.u_bank\.(address|chip_enable)\b", BANKS * (ADDRESS_BITS + 1), "channel"),
+    "sequencer request": (r"u_seq\.request_(address|column|bank)\[", LANES * (ADDRESS_BITS + COLUMNS + 2), "band"),
+    "column read address": (r"u_xbar\.(read_address\[|gen_column\[\d\]\.column_read\[)",
+                            COLUMNS * (ADDRESS_BITS + 4), "toward sequencer request"),
+    "bank read data": (r"SRAM rd_out\[", BANKS * CODE_BITS, None),
+    "read capture": (r"u_xbar\.gen_column\[\d\]\.(north|south)_capture\[", COLUMNS * 2 * CODE_BITS, "column"),
+    "column register": (r"u_xbar\.gen_column\[\d\]\.column_data\[", COLUMNS * CODE_BITS, "toward lane select"),
+    "band station": (r"u_xbar\.gen_column\[\d\]\.band_station\[", COLUMNS * CODE_BITS, "toward lane select"),
+    "lane select": (r"u_xbar\.lane_code\[", LANES * CODE_BITS, "middle"),
+    "lane output": (r"gen_lane\[\d\]\.u_lane\.out_sample\[", LANES * 16, "band"),
+    "lane output tag": (r"gen_lane\[\d\]\.u_lane\.(out_sample\[|tag_q\[|valid_q\[)", None, None),
+    "east station": (r"u_east\.station_(sample|slot|valid)\b", LANES * 16 + 3, "east of lane output"),
+    "east output": (r"u_east\.u_(beat|result)_fifo\.out_(data\[|valid\b)", 128 + 64 + 2, "east"),
+    "east pins": (r"PIN (ftie|win)_(data\[|valid)", 128 + 64 + 2, None),
+}
+
+# Rows of the bus plan: the station groups whose place is checked, and the
+# hops from one group to the next.
+BUS_PLAN = [
+    ("record in", ["input register"], [("record pins", "input register")]),
+    ("write, band", ["encoder", "write station 1", "write station 2"],
+     [("input register", "encoder"), ("encoder", "write station 1"), ("write station 1", "write station 2")]),
+    ("write, banks", ["bank input"], [("write station 2", "bank input")]),
+    ("read address", ["sequencer request", "column read address"],
+     [("sequencer request", "column read address"), ("column read address", "bank address")]),
+    ("bank read", ["read capture"], [("bank read data", "read capture")]),
+    ("column read", ["column register", "band station", "lane select"],
+     [("read capture", "column register"), ("column register", "band station"), ("band station", "lane select")]),
+    ("lane out", ["lane output", "east station"], [("lane output tag", "east station")]),
+    ("east out", ["east output"], [("east output", "east pins")]),
+]
+
+
+class Netlist:
+    def __init__(self, design, masters):
+        self.design = design
+        self.masters = masters
+        self.driver = {}
+        self.loads = defaultdict(list)
+        self.output_nets = defaultdict(list)
+        for net, terms in design["nets"].items():
+            for instance, pin in terms:
+                if instance == "PIN":
+                    output = design["pins"].get(pin, {}).get("direction") == "INPUT"
+                else:
+                    master = masters[design["components"][instance]["master"]]
+                    output = master["pins"].get(pin, {}).get("direction") == "OUTPUT"
+                if output:
+                    self.driver[net] = (instance, pin)
+                    self.output_nets[instance].append(net)
+                else:
+                    self.loads[net].append((instance, pin))
+        self.kind = {}
+        for name, component in design["components"].items():
+            master = masters[component["master"]]
+            if master["class"].startswith("BLOCK"):
+                self.kind[name] = "macro"
+            elif "CLK" in master["pins"]:
+                self.kind[name] = "register"
+            elif any(p["direction"] == "OUTPUT" for p in master["pins"].values()):
+                self.kind[name] = "logic"
+
+    def position(self, instance, pin):
+        if instance == "PIN":
+            return self.design["pins"][pin]["location"]
+        component = self.design["components"][instance]
+        if self.kind.get(instance) == "macro":
+            rect = self.masters[component["master"]]["pins"][pin]["rects"][0]
+            return transform(((rect[0] + rect[2]) / 2, (rect[1] + rect[3]) / 2), component, self.masters)
+        box = placed_box(component, self.masters)
+        return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+    def members(self, pattern):
+        # Ports as "PIN name", bank outputs as "SRAM pin", registers by name
+        found = []
+        if pattern.startswith("PIN "):
+            for name in self.design["pins"]:
+                if re.match(pattern[4:], name):
+                    found.append(("PIN", name))
+        elif pattern.startswith("SRAM "):
+            for name, kind in self.kind.items():
+                if kind == "macro":
+                    for net in self.output_nets[name]:
+                        if re.match(pattern[5:], self.driver[net][1].replace("\\", "")):
+                            found.append(self.driver[net])
+        else:
+            for name, kind in self.kind.items():
+                if kind == "register" and re.match(pattern, name.replace("\\", "")):
+                    found.append((name, None))
+        return found
+
+    def trace(self, sources, sinks, depth_limit=24):
+        """For each source, the sinks reached through logic, with the longest
+        driver to load stretch on the way and the nets passed."""
+        sink_terms = set()
+        for instance, pin in sinks:
+            sink_terms.add((instance, pin) if instance == "PIN" else (instance, "D"))
+        memo = {}
+
+        def reach(net, depth):
+            start = self.position(*self.driver[net])
+            found = {}
+            nets = {net}
+            for load in self.loads.get(net, []):
+                stretch = manhattan(start, self.position(*load))
+                if load in sink_terms:
+                    sink = load[1] if load[0] == "PIN" else load[0]
+                    found[sink] = max(stretch, found.get(sink, 0.0))
+                elif self.kind.get(load[0]) == "logic" and depth < depth_limit:
+                    below, below_nets = onward(load[0], depth + 1)
+                    if below:
+                        nets |= below_nets
+                        for sink, worst in below.items():
+                            found[sink] = max(found.get(sink, 0.0), worst, stretch)
+            return found, nets
+
+        def onward(instance, depth):
+            if instance not in memo:
+                memo[instance] = ({}, set())
+                found = {}
+                nets = set()
+                for net in self.output_nets[instance]:
+                    below, below_nets = reach(net, depth)
+                    if below:
+                        nets |= below_nets
+                        for sink, worst in below.items():
+                            found[sink] = max(found.get(sink, 0.0), worst)
+                memo[instance] = (found, nets)
+            return memo[instance]
+
+        result = {}
+        for instance, pin in sources:
+            if instance == "PIN":
+                net = self.design["pins"][pin]["net"]
+                found, nets = reach(net, 0) if net in self.driver else ({}, set())
+                result[("PIN", pin)] = (found, nets)
+            elif pin is not None:
+                net = [n for n in self.output_nets[instance] if self.driver[n][1] == pin][0]
+                result[(instance, pin)] = reach(net, 0)
+            else:
+                result[(instance, None)] = onward(instance, 0)
+        return result
+
+
+def manhattan(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+def column_of(name):
+    match = re.search(r"gen_column\[(\d+)\]", name)
+    if match:
+        return int(match.group(1))
+    match = re.search(r"gen_bank\[(\d+)\]", name)
+    if match:
+        return int(match.group(1)) // 4
+    match = re.search(r"read_address\[(\d+)\]", name)
+    if match:
+        return int(match.group(1)) // ADDRESS_BITS
+    return None
+
+
+def check_bus_plan(design, masters, sram, core, settings):
+    netlist = Netlist(design, masters)
     width, height = masters[sram]["size"]
     channel = (core[2] - core[0] - 2 * COLUMNS * width) / COLUMNS
+    pitch = 2 * width + channel
     band = (core[1] + height, core[3] - height)
+    middle = (core[0] + core[2]) / 2
+    edge_reach = 2 * float(settings["WEST_INPUT_OFFSET"])
     banks = {}
     for name, component in design["components"].items():
         if component["master"] == sram:
             banks[int(re.search(r"(\d+)", name).group(1))] = placed_box(component, masters)
-    errors = 0
-    counts = defaultdict(int)
-    for name, component in design["components"].items():
-        plain = name.replace("\\", "")
-        box = placed_box(component, masters)
-        middle_x = (box[0] + box[2]) / 2
-        middle_y = (box[1] + box[3]) / 2
-        match = re.match(r"gen_bank\[(\d+)\]\.u_bank\.(data|address|chip_enable|write_select)", plain)
-        if match:
-            bank = banks[int(match.group(1))]
-            west = int(match.group(1)) % 2 == 0
-            near_x = bank[2] <= middle_x <= bank[2] + channel if west else bank[0] - channel <= middle_x <= bank[0]
-            if not (near_x and bank[1] <= middle_y <= bank[3]):
-                errors += 1
-                if errors <= 5:
-                    fail(f"bank input register {plain} is not in its bank's channel")
-            counts["bank input registers"] += 1
-            continue
-        match = re.match(r"u_xbar\.gen_column\[(\d+)\]\.(north|south)_capture", plain)
-        if match:
-            left = core[0] + int(match.group(1)) * (2 * width + channel)
-            if not (left <= middle_x <= left + 2 * width + channel and band[0] <= middle_y <= band[1]):
-                errors += 1
-                if errors <= 5:
-                    fail(f"read capture register {plain} is not in the band under its column")
-            counts["read capture registers"] += 1
-            continue
-        if plain.startswith("u_west.input_data"):
-            if middle_x - core[0] > EDGE_REACH:
-                errors += 1
-                if errors <= 5:
-                    fail(f"west input register {plain} lies {middle_x - core[0]:.1f} um from the west edge")
-            counts["west input registers"] += 1
-        elif re.match(r"u_east\.u_(beat|result)_fifo\.out_data", plain):
-            if core[2] - middle_x > EDGE_REACH:
-                errors += 1
-                if errors <= 5:
-                    fail(f"east output register {plain} lies {core[2] - middle_x:.1f} um from the east edge")
-            counts["east output registers"] += 1
-    expected = {"bank input registers": BANKS * 52, "read capture registers": COLUMNS * 2 * 39,
-                "west input registers": 128, "east output registers": 192}
-    for group, count in expected.items():
-        if counts[group] != count:
-            fail(f"found {counts[group]} {group}, the bus plan has {count}")
-            errors += 1
-    if errors == 0:
-        passed("bank input registers in their channels, read capture under its column, "
-               f"port registers within {EDGE_REACH:.0f} um of their edges")
+
+    members = {}
+    spans = {}
+    for group, (pattern, _, _) in BUS_GROUPS.items():
+        members[group] = netlist.members(pattern)
+        xs = [netlist.position(*member)[0] for member in members[group]]
+        spans[group] = (min(xs), max(xs)) if xs else (0.0, 0.0)
+
+    def column_span(name):
+        left = core[0] + column_of(name) * pitch
+        return left, left + pitch
+
+    def misplaced(instance, rule):
+        name = instance.replace("\\", "")
+        x, y = netlist.position(instance, None)
+        in_band = band[0] <= y <= band[1]
+        if rule == "west":
+            return x - core[0] > edge_reach or not in_band
+        if rule == "east":
+            return core[2] - x > edge_reach or not in_band
+        if rule == "middle":
+            return abs(x - middle) > pitch or not in_band
+        if rule == "band":
+            return not in_band
+        if rule == "channel":
+            bank_number = int(re.search(r"gen_bank\[(\d+)\]", name).group(1))
+            bank = banks[bank_number]
+            if bank_number % 2 == 0:
+                near = bank[2] <= x <= bank[2] + channel
+            else:
+                near = bank[0] - channel <= x <= bank[0]
+            return not (near and bank[1] <= y <= bank[3])
+        if rule == "column":
+            left, right = column_span(name)
+            return not left <= x <= right or not in_band
+        if rule.startswith("toward "):
+            left, right = column_span(name)
+            other = spans[rule[7:]]
+            return not min(left, other[0]) <= x <= max(right, other[1]) or not in_band
+        if rule.startswith("east of "):
+            return not spans[rule[8:]][0] <= x <= core[2] or not in_band
+        raise ValueError(f"unknown region {rule}")
+
+    descriptions = {
+        "west": f"within {edge_reach:.0f} um of the west edge",
+        "east": f"within {edge_reach:.0f} um of the east edge",
+        "middle": f"within a column pitch ({pitch:.2f} um) of the middle",
+        "band": "in the band",
+        "channel": "in their bank's channel",
+        "column": "under their column",
+    }
+    for _, _, rule in BUS_GROUPS.values():
+        if rule and rule.startswith("toward "):
+            descriptions[rule] = f"between their column and the {rule[7:]}"
+        elif rule and rule.startswith("east of "):
+            descriptions[rule] = f"between the {rule[8:]} and the east edge"
+
+    for bus, stations, hops in BUS_PLAN:
+        groups = stations + [group for hop in hops for group in hop]
+        placed = []
+        errors = []
+        for group in dict.fromkeys(groups):
+            pattern, expected, rule = BUS_GROUPS[group]
+            found = members[group]
+            if expected is not None and len(found) != expected:
+                errors.append(f"{len(found)} {group} registers, the plan has {expected}")
+            if group not in stations:
+                continue
+            wrong = [instance for instance, _ in found if misplaced(instance, rule)]
+            if wrong:
+                x, y = netlist.position(wrong[0], None)
+                errors.append(f"{len(wrong)} of {len(found)} {group} registers not "
+                              f"{descriptions.get(rule, rule)}, first {wrong[0].replace(chr(92), '')} "
+                              f"at ({x:.1f}, {y:.1f})")
+            else:
+                placed.append(f"{len(found)} {group} {descriptions.get(rule, rule)}")
+        if errors:
+            for error in errors:
+                fail(f"bus {bus}: {error}")
+        else:
+            passed(f"bus {bus}: " + ", ".join(placed))
+
+        count = 0
+        long_hops = 0
+        longest = (0.0, "")
+        worst = (0.0, "")
+        over = 0
+        unreached = 0
+        for source_group, sink_group in hops:
+            sources = members[source_group]
+            sinks = members[sink_group]
+            traced = netlist.trace(sources, sinks)
+            for source, (found, _) in traced.items():
+                if not found:
+                    unreached += BUS_GROUPS[source_group][1] is not None
+                    continue
+                start = netlist.position(*source)
+                for sink, stretch in found.items():
+                    end = netlist.position("PIN", sink) if sink in design["pins"] else netlist.position(sink, None)
+                    length = manhattan(start, end)
+                    count += 1
+                    label = f"{(source[0] if source[0] != 'PIN' else source[1])} to {sink}".replace("\\", "")
+                    if length > longest[0]:
+                        longest = (length, label)
+                    if length <= REPEATER_SPACING:
+                        continue
+                    long_hops += 1
+                    if stretch > worst[0]:
+                        worst = (stretch, label)
+                    if stretch > REPEATER_SPACING:
+                        over += 1
+        summary = f"{count} hops, longest {longest[0]:.1f} um, {long_hops} over {REPEATER_SPACING:.0f} um"
+        if long_hops:
+            summary += f" with stretches up to {worst[0]:.1f} um"
+        if count == 0:
+            fail(f"bus {bus}: no hop found between its stations")
+        elif over:
+            fail(f"bus {bus}: {over} hops with a stretch over {REPEATER_SPACING:.0f} um, {summary} ({worst[1]})")
+        else:
+            passed(f"bus {bus}: {summary}")
+        if unreached:
+            fail(f"bus {bus}: {unreached} station registers reach no register of the next station")
 
 
 def check_keep_outs(design, masters, sram, halo):
@@ -530,7 +786,7 @@ def main():
     core = check_outline(design, settings, masters, floorplan)
     check_banks(design, masters, sram, core)
     check_keep_outs(design, masters, sram, float(settings["MACRO_HALO_X"]))
-    check_bus_plan(design, masters, sram, core)
+    check_bus_plan(design, masters, sram, core, settings)
     check_pins(design, core, masters[sram]["size"][1], top_layer)
     unknown = sorted(layer for layer in design["special_layers"] if LAYER_ORDER.index(layer) > LAYER_ORDER.index(top_supply))
     if unknown:
