@@ -34,7 +34,7 @@ proc source_of {inst} {
     }
     set net [$input getNet]
     if {[llength [$net getBTerms]] > 0} {
-      return "port"
+      return "port [regsub {\[.*} [[lindex [$net getBTerms] 0] getName] {}]"
     }
     set driver "NULL"
     foreach iterm [$net getITerms] {
@@ -103,8 +103,9 @@ foreach inst [$block getInsts] {
   }
   incr total
   set class [join [endpoint_classes $inst] " + "]
-  if {$class eq "data input" && [source_of $inst] eq "port"} {
-    set class "data input from a port"
+  set source [source_of $inst]
+  if {$class eq "data input" && [lindex $source 0] eq "port"} {
+    set class "data input from [lindex $source 1]"
   }
   dict incr counts $class
 }
