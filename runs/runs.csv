@@ -10,3 +10,4 @@ place-7,first full synthesis (64485 cells),detailed placement,71179,12520,64.1,2
 route-1,first full synthesis (64485 cells),ECO on the routed database,85988,14077,65.0,12.6,0.0,7.2,0 (2 edges at adjusted capacity),0,runs/route-1.rst
 route-2,first full synthesis (64485 cells),ECO on the routed database,83822,13799,64.8,22.1,0.0,8.7,0 (6 edges at adjusted capacity),0,runs/route-2.rst
 route-3,first full synthesis (64485 cells),ECO on the routed database,84945,13960,64.9,20.0,0.0,7.7,0 (5 edges at adjusted capacity),0,runs/route-3.rst
+signoff-3,first full synthesis (64485 cells),whole sign-off from a clean checkout (route-3 layout),86000,14007,65.3,22.0,0.0,7.7,0 (5 edges at adjusted capacity),0,runs/signoff-3.rst
