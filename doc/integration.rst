@@ -18,8 +18,10 @@ Views
 
 ``make handoff`` writes the views into ``build/jtf/handoff/`` from the final
 stage of the layout flow. Like the flow stages, it reruns only when the hash
-of its inputs changes (the final database, GDS and netlist, both SDCs, its
-scripts and the library lists).
+of its inputs changes (the final database, DEF, GDS and netlist, both mode
+SDCs, its scripts and the library lists). It fails where a written SDC fails
+its check (see Constraints) or where the feed points of the sign-off
+configuration no longer match the layout (see Power).
 
 =================================================== =======================================
 file                                                content
@@ -34,8 +36,9 @@ file                                                content
                                                     one per corner
 ``jtf_ss.spef``, ``jtf_tt.spef``, ``jtf_ff.spef``   parasitics of the routed layout, one
                                                     per corner
-``jtf_func.sdc``, ``jtf_shift.sdc``                 constraints of the functional and the
-                                                    shift mode
+``jtf_func_ss.sdc`` and so on, one for each mode    constraints of the functional and the
+(``func``, ``shift``) and corner                    shift mode at that corner, with no
+                                                    file sourced
 =================================================== =======================================
 
 Each timing model is written in a session of its own, with only that corner's
@@ -44,6 +47,13 @@ corner's clock-to-output, which hides hold misses at the chip level. The
 models are written from the functional SDC with its ``set_driving_cell`` lines
 removed, because the model would otherwise count the driving cell into every
 arc of a port.
+
+The slow model's setup and hold arcs carry the block's 5% derates, but its
+clock-to-output arcs do not, and the other corners' models are written by the
+same script. The chip must therefore apply its own cell derate to the models'
+delay arcs, as to any cell, and no further derate to their checks. So
+derated, the slow model came within 1 ps of flat timing of the block on the
+same parasitics at the four stream port groups (run handoff-1).
 
 The timing model leaves out the exceptions that name a ``-to``. In this SDC those
 are the bounds between ``clk`` and ``pclk``, and no port has a path to or from
@@ -71,15 +81,58 @@ FF     0.77 V, 0 C    +191 ps  +7.7 ps  266 to 352 ps  104 to 127 ps  439 ps
 ====== ============== ======== ======== ============== ============== ==========
 
 The insertion range runs from the early tree path at the fastest input slew
-to the late one at the slowest. The whole sign-off run signoff-1, on the
-earlier layout of route-2, read +34.5 ps of setup slack at SS and +8.4 ps of
-hold slack at FF.
+to the late one at the slowest. The whole sign-off run signoff-2, on the
+same layout, read +22.0 ps of setup slack at SS and +7.7 ps of hold slack at
+FF.
+
+Constraints
+~~~~~~~~~~~
+
+The project's mode SDCs count every port budget from the mean clock arrival
+at the block's registers, through a procedure of the sign-off set-up that a
+chip team does not have. ``make handoff`` therefore reads each mode SDC on the
+routed layout and the corner's SPEF, in a plain OpenROAD session as the
+sign-off command does, and writes the constraints out resolved, one file for
+each mode and corner. The files source nothing and state their units (ps and
+fF).
+
+We keep every port delay with its ``-reference_pin`` spelled out, rather
+than turning the mean arrival into a number:
+
+* The timer then takes the reference register's early or late arrival as
+  each check needs, so the file gives exactly the slacks of the project SDC.
+* The budget stays tied to the block's clock tree. A chip team that extracts
+  the block again, or times it with other derates, still gets the budget
+  against the mean arrival, where a number would hold for our parasitics and
+  derates only.
+
+The register nearest the mean arrival is a different one at each corner,
+which is why each corner has its own file. Each file names its reference
+registers and the mean arrival of their clock in its first lines:
+
+====== ================ ================= =================
+corner ``clk``, func     ``clk``, shift    ``pclk``, both
+====== ================ ================= =================
+SS     546.1 ps         548.1 ps          204.1 ps
+TT     407.1 ps         410.6 ps          150.0 ps
+FF     328.8 ps         332.5 ps          119.5 ps
+====== ================ ================= =================
+
+The budget of 360 ps at SS thus lets ``tie_data`` arrive up to about 906 ps
+after the ideal clock edge. In shift mode, with ``scan_en`` held high by case
+analysis, the mean comes out 2 to 4 ps later.
+
+``make handoff`` checks every file in a fresh OpenSTA session with the
+hand-off netlist, the corner's SPEF and the kit's Liberty alone. The file
+must read without a message, and the setup and hold slack of all 443
+signal ports must equal those of the project SDC on the same views within
+0.01 ps. In run handoff-1 every file matched exactly.
 
 Outline and pins
 ----------------
 
 * The die is 438.48 um square with its origin at the lower left corner. The
-  core is inset by 2.16 um on every side.
+  core is 434.16 um square, inset by 2.16 um on every side.
 * The outline was fixed at RTL freeze and will not change.
 * Every copy is placed unrotated and unmirrored (R0). A mirrored copy would
   move the north group to the south or swap the stream edges.
@@ -110,13 +163,17 @@ abstract lists 55 ``VDD`` straps and 56 ``VSS`` straps. The banks take their
 supply from the same grid, so the block has no other supply pin.
 
 The block expects bumps on a 25 um checkerboard over the die, ``VDD`` and
-``VSS`` alternating, with the lattice starting 19.24 um from the die's
-corner. Each 16 um pad covers two straps of its own rail. The centrelines of
-those straps at the bump's height are the feed points of the block's IR-drop
+``VSS`` alternating, with the lattice starting 19.24 um from the die's corner,
+17 sites each way. Each 16 um pad covers two straps of its own rail wholly,
+except in the bump columns at x = 44.24, 144.24, 244.24 and 344.24 um, where a
+strap crosses the pad's edge and only one counts. The centrelines of the
+covered straps at the bump's height are the feed points of the block's IR-drop
 analysis (274 on ``VDD``, 270 on ``VSS``) and are listed in the sign-off
-configuration. A different bump plan changes the block's drop and must be
-analysed again. The power budget of about 260 mW per copy is derived in the
-physical design notes, Feed points.
+configuration. ``make feed-points`` writes that list from the bump plan and
+the M9 straps of the final DEF, and ``make feed-points-check`` fails where the
+list differs from what the layout gives. A different bump plan changes the
+block's drop and must be analysed again. The power budget of about 260 mW per
+copy is derived in the physical design notes, Feed points.
 
 Clocks
 ------
@@ -260,8 +317,8 @@ In shift mode every clocked port keeps 40% of the 10 ns period (4 ns)
 outside. The block was timed with inputs driven by ``BUFx2_ASAP7_75t_R``, the
 clocks by ``BUFx4_ASAP7_75t_R``, and with loads of 4 fF on ``tie_ready``,
 20 fF on the east outputs and 10 fF on the north outputs. Stronger loads or
-weaker drivers need a new check of the block. Port skew was 18.8 ps in run
-signoff-1.
+weaker drivers need a new check of the block. Port skew was 17.6 ps in run
+signoff-2.
 
 Scan
 ----
@@ -303,9 +360,9 @@ The drop inside the block and the drop of the chip's bumps, package and grid
 add up, so the 3% is split between the levels. The block was analysed from
 its feed points on the M9 straps:
 
-* Run signoff-1 (routed, layout of route-2) read 0.72% (5.0 mV) at 234.8 mW,
+* Run signoff-2 (routed, layout of route-3) read 0.80% (5.6 mV) at 235.6 mW,
   of which 188 mW are the banks.
-* Scaled to the 260 mW budget, that is about 0.8%.
+* Scaled to the 260 mW budget, that is about 0.9%.
 
 We therefore keep 1% (7 mV) of each rail for the block and leave 2% (14 mV)
 for the chip, from the supply to the block's feed points. The chip must hold
@@ -321,7 +378,14 @@ These figures are therefore estimates:
   figures in the table under Views,
 * the block's power and its IR drop, and the share that follows from them.
 
-The design is not yet signed off, as the README's status says. The views were built from
-the layout of run route-3, which has not had a whole sign-off run of its own.
-The Liberty models have not yet been compared with flat timing of a chip
-level, because no chip level exists in this repository.
+The hand-off SPEF comes from the router's extraction, and the sign-off
+command extracts its own. On route-3 the clock insertion differed by about
+8 ps between the two, and the slow model read about 11 ps less hold at the
+west and ready inputs than flat timing on the sign-off parasitics (run
+handoff-1).
+
+The design is not yet signed off, as the README's status says. The views were
+built from the layout of run route-3, whose whole sign-off run (signoff-2)
+failed only the check that records its figures. The Liberty models were
+compared with the block's own flat timing at SS, not with a chip level,
+because no chip level exists in this repository.

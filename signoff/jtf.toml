@@ -130,6 +130,7 @@ reason = "scan enable is held low in functional operation and changes only in te
 # 16 um pad covers two M9 straps of its rail, and their centrelines at the bump's height are
 # the feed points (the physical design notes, Feed points).
 [power]
+# Written by scripts/feed_points.py from the M9 straps of the final DEF (make feed-points).
 sources.VDD = [
   ["M9", 16.16, 19.24], ["M9", 24.16, 19.24], ["M9", 16.16, 69.24], ["M9", 24.16, 69.24],
   ["M9", 16.16, 119.24], ["M9", 24.16, 119.24], ["M9", 16.16, 169.24], ["M9", 24.16, 169.24],
