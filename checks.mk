@@ -174,3 +174,49 @@ BUS_DEF ?= $(JTF_BUILD)/final/jtf.def
 .PHONY: bus-lengths
 bus-lengths: $(BUS_DEF)
 	python3 scripts/bus_lengths.py --def $(BUS_DEF) --lef $(CELL_LEFS) $(SRAM_LEF)
+
+# TIMING EXCEPTIONS AND PORTS
+# Both reports time a layout's DEF in OpenROAD, one session at a time. The clock gate's clock
+# arc carries a condition on its enables, and OpenSTA passes no edge through it while shift
+# holds scan_en, so the sequential libraries are read from copies without that condition.
+TIMING_DEF ?= $(JTF_BUILD)/final/jtf.def
+TIMING_SPEF ?= $(JTF_BUILD)/eco/jtf.spef
+TIMING_DIR ?= $(CHECK_DIR)/timing
+TIMING_LIB_DIR ?= $(CHECK_DIR)/liberty
+EXCEPTION_SDCS ?= $(FUNC_SDC) $(SHIFT_SDC)
+timing_libs = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(notdir $(lib))),$(TIMING_LIB_DIR)/$(notdir $(lib)),$(lib)))
+TIMING_SS_LIBS = $(call timing_libs,$(SLOW_LIBS))
+TIMING_FF_LIBS = $(call timing_libs,$(FAST_LIBS)) $(filter %/$(SRAM_MASTER).lib,$(SLOW_LIBS))
+
+$(TIMING_LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@
+
+.PHONY: exceptions ports
+exceptions: $(TIMING_DEF) $(filter $(TIMING_LIB_DIR)/%,$(TIMING_SS_LIBS))
+	@mkdir -p $(TIMING_DIR)
+	@status=0; for sdc in $(EXCEPTION_SDCS); do \
+	  name=$$(basename $$sdc .sdc); \
+	  EXCEPTION_DEF=$(TIMING_DEF) EXCEPTION_SDC=$$sdc EXCEPTION_LIBS="$(TIMING_SS_LIBS)" \
+	    EXCEPTION_REPORT=$(TIMING_DIR)/$$name.exceptions.rpt \
+	    $(OPENROAD) -exit -no_splash scripts/exception_report.tcl > $(TIMING_DIR)/$$name.exceptions.log 2>&1 || status=1; \
+	  sed -n '/^exceptions of /,$$p' $(TIMING_DIR)/$$name.exceptions.log; \
+	  grep -q '^exceptions: ' $(TIMING_DIR)/$$name.exceptions.log || { tail -5 $(TIMING_DIR)/$$name.exceptions.log; status=1; }; \
+	done; exit $$status
+
+define port_run
+	@echo "port timing, $(1) at $(2)"
+	@PORT_DEF=$(TIMING_DEF) PORT_SPEF=$(TIMING_SPEF) PORT_SDC=constraints/jtf_$(1).sdc PORT_MODE=$(1) \
+	  PORT_CORNER=$(2) PORT_LIBS="$(TIMING_$(2)_LIBS)" PORT_TSV=$(TIMING_DIR)/ports.tsv \
+	  $(OPENROAD) -exit -no_splash scripts/port_report.tcl > $(TIMING_DIR)/ports_$(1)_$(2).log 2>&1 || \
+	  { tail -20 $(TIMING_DIR)/ports_$(1)_$(2).log; exit 1; }
+endef
+
+ports: $(TIMING_DEF) $(TIMING_SPEF) $(filter $(TIMING_LIB_DIR)/%,$(TIMING_SS_LIBS) $(TIMING_FF_LIBS))
+	@mkdir -p $(TIMING_DIR)
+	@rm -f $(TIMING_DIR)/ports.tsv
+	$(call port_run,func,SS)
+	$(call port_run,func,FF)
+	$(call port_run,shift,SS)
+	$(call port_run,shift,FF)
+	@PORT_TABLE=$(TIMING_DIR)/ports.tsv PORT_REPORT=$(TIMING_DIR)/ports.rpt tclsh scripts/port_report.tcl

@@ -98,11 +98,15 @@ set_output_delay {*}$outside -max $chain_budget [get_ports {scan_out[15]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[15]}]
 
 # CLK AND PCLK CROSSINGS
-# clk and pclk are asynchronous. Every path between them ends at a two-flop synchronizer, or at a
-# register that loads only after a synchronized level has passed both stages, two or more
-# capturing edges after its launch. Bounding the paths to one clk period leaves the held data a
-# full clk period ahead of that load in both directions.
-set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay -ignore_clock_latency $clk_period -from [get_clocks pclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+# clk and pclk are asynchronous. Every path between their registers ends at a two-flop
+# synchronizer, or at a register that loads only after a synchronized level has passed both
+# stages, two or more capturing edges after its launch. Bounding the paths to one clk period
+# leaves the held data a full clk period ahead of that load in both directions. The bounds start
+# at the registers, so that scan_en, whose input delays name both clocks, stays under its own
+# bound alone.
+set clk_registers [all_registers -clock clk]
+set pclk_registers [all_registers -clock pclk]
+set_max_delay -ignore_clock_latency $clk_period -from $clk_registers -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency $clk_period -from $pclk_registers -to [get_clocks clk]
+set_false_path -hold -from $clk_registers -to [get_clocks pclk]
+set_false_path -hold -from $pclk_registers -to [get_clocks clk]

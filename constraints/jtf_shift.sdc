@@ -71,8 +71,10 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # CLK AND PCLK CROSSINGS
 # The two clocks stay unrelated in shift, and no chain mixes them. The functional paths between
-# them keep their functional bound of one clk period.
-set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay -ignore_clock_latency $clk_period -from [get_clocks pclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+# their registers keep their functional bound of one clk period.
+set clk_registers [all_registers -clock clk]
+set pclk_registers [all_registers -clock pclk]
+set_max_delay -ignore_clock_latency $clk_period -from $clk_registers -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency $clk_period -from $pclk_registers -to [get_clocks clk]
+set_false_path -hold -from $clk_registers -to [get_clocks pclk]
+set_false_path -hold -from $pclk_registers -to [get_clocks clk]
