@@ -1,36 +1,7 @@
 source flow/load.tcl
 source flow/scenes.tcl
 
-# PORT BUFFERS
-# Timing repair takes out port buffers where the logic can drive the pin itself. A port whose
-# net meets any cell but a buffer or inverter gets its buffer back here, and keeps it.
-set port_buffers {}
-foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
-  set net [[sta::sta_to_db_port $port] getNet]
-  set bare 0
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {![regexp {^(BUF|INV)} [$master getName]]} {
-      set bare 1
-    }
-  }
-  if {!$bare} {
-    continue
-  }
-  set name [string map {\[ _ \] _} [get_full_name $port]]
-  if {[get_property $port direction] eq "input"} {
-    set buffer [insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [$net getName] \
-      -buffer_name port_${name} -net_name port_${name}]
-  } else {
-    set buffer [insert_buffer -buffer_cell $::env(PORT_BUFFER) -load_pins $port \
-      -buffer_name port_${name} -net_name port_${name}]
-  }
-  lappend port_buffers $buffer
-}
-if {[llength $port_buffers] > 0} {
-  set_dont_touch $port_buffers
-}
-puts "port buffers put back: [llength $port_buffers]"
+source flow/port_buffers.tcl
 
 # SRAM CLOCK LEAD
 # The bank clock pins get a negative latency, which the tree builder is told to build as

@@ -39,6 +39,7 @@ proc net_pins {} {
 
 set cells_before [cell_states]
 set nets_before [net_pins]
+source flow/port_buffers.tcl
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {

@@ -79,7 +79,7 @@ export CLOCK_TREE_ARGS ?=
 export PORT_BUFFER = BUFx4_ASAP7_75t_R
 export SRAM_CLOCK_PIN = clk
 export SRAM_CLOCK_LEAD = 130
-export PORT_INPUT_LEAD = 50
+export PORT_INPUT_LEAD = 25
 export CTS_SETUP_MARGIN = 0
 export HOLD_MARGIN = 5
 CLOCK_TREE_VARS = FAST_LIBS PORT_BUFFER CLOCK_WIRE_LAYER CLOCK_BUFFERS CLOCK_ROOT_BUFFER CLOCK_TREE_ARGS SRAM_CLOCK_PIN \
@@ -99,7 +99,7 @@ export EXTRACTION_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 export ECO_SETUP_MARGIN = 0
 DETAIL_ROUTE_VARS = FAST_LIBS ROUTE_GUIDES EXTRACTION_RULES
 export ROUTED_SPEF = $(JTF_BUILD)/detail_route/jtf.spef
-ECO_VARS = FAST_LIBS EXTRACTION_RULES ROUTED_SPEF ECO_SETUP_MARGIN HOLD_MARGIN HOLD_REPAIR_ARGS
+ECO_VARS = FAST_LIBS EXTRACTION_RULES ROUTED_SPEF ECO_SETUP_MARGIN HOLD_MARGIN HOLD_REPAIR_ARGS PORT_BUFFER
 
 # FINAL
 # Each threshold flavour has its own fillers, so that the implant runs on beside its cells.
@@ -135,10 +135,10 @@ $(eval $(call flow_stage,power_grid,$(JTF_BUILD)/taps/jtf.odb,$(JTF_BUILD)/taps/
 $(eval $(call flow_stage,global_place,$(JTF_BUILD)/power_grid/jtf.odb,$(JTF_BUILD)/power_grid/jtf.def,$(GLOBAL_PLACE_VARS)))
 $(eval $(call flow_stage,scan_stitch,$(JTF_BUILD)/global_place/jtf.odb,$(JTF_BUILD)/global_place/jtf.def flow/scan_common.tcl,$(SCAN_STITCH_VARS)))
 $(eval $(call flow_stage,detail_place,$(JTF_BUILD)/scan_stitch/jtf.odb,$(JTF_BUILD)/scan_stitch/jtf.def,$(DETAIL_PLACE_VARS)))
-$(eval $(call flow_stage,clock_tree,$(JTF_BUILD)/detail_place/jtf.odb,$(JTF_BUILD)/detail_place/jtf.def $(ROUTE_FILES) $(SCAN_ORDER_FILES),$(CLOCK_TREE_VARS)))
+$(eval $(call flow_stage,clock_tree,$(JTF_BUILD)/detail_place/jtf.odb,$(JTF_BUILD)/detail_place/jtf.def $(ROUTE_FILES) $(SCAN_ORDER_FILES) flow/port_buffers.tcl,$(CLOCK_TREE_VARS)))
 $(eval $(call flow_stage,global_route,$(JTF_BUILD)/clock_tree/jtf.odb,$(JTF_BUILD)/clock_tree/jtf.def $(ROUTE_FILES),$(GLOBAL_ROUTE_VARS)))
 $(eval $(call flow_stage,detail_route,$(JTF_BUILD)/global_route/jtf.odb,$(JTF_BUILD)/global_route/jtf.def $(ROUTE_GUIDES) $(ROUTE_FILES),$(DETAIL_ROUTE_VARS)))
-$(eval $(call flow_stage,eco,$(JTF_BUILD)/detail_route/jtf.odb,$(JTF_BUILD)/detail_route/jtf.def $(ROUTED_SPEF) $(ROUTE_FILES),$(ECO_VARS)))
+$(eval $(call flow_stage,eco,$(JTF_BUILD)/detail_route/jtf.odb,$(JTF_BUILD)/detail_route/jtf.def $(ROUTED_SPEF) $(ROUTE_FILES) flow/port_buffers.tcl,$(ECO_VARS)))
 $(eval $(call flow_stage,final,$(JTF_BUILD)/eco/jtf.odb,$(JTF_BUILD)/eco/jtf.def flow/stream_gds.py,$(FINAL_VARS)))
 
 PLACED_DEF = $(JTF_BUILD)/detail_place/jtf.def

@@ -198,9 +198,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
     set last_leaf $leaf
   }
+  # The port's buffers are kept from repair, which also bars this change to them.
   set tail [lindex $tails $chain]
+  set tail_inst [$tail getInst]
+  set kept [$tail_inst isDoNotTouch]
+  $tail_inst setDoNotTouch 0
   $tail disconnect
   $tail connect $previous
+  $tail_inst setDoNotTouch $kept
   puts [format "chain %2d  %5d flops  %5d links within a leaf net" $chain \
     [llength [lindex $orders $chain]] $same_leaf]
 }
