@@ -72,7 +72,8 @@ function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only $(FUNCTION_CHECKS) --out $(JTF_BUILD)/signoff-function
 
 # CONTINUOUS INTEGRATION
-CI_STEPS ?= model-test function synth place check-floorplan early final check-routed scan-check xprop vt-share equiv
+CI_STEPS ?= model-test function random-start synth place check-floorplan early final check-routed scan-check xprop \
+  vt-share equiv latency clock-gates exceptions
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
 
@@ -95,10 +96,13 @@ check-routed: $(JTF_BUILD)/final/jtf.odb
 SIGNOFF_DIR := $(JTF_BUILD)/signoff-full
 .PHONY: signoff signoff-run
 signoff:
-	scripts/ci_steps.sh final check-routed signoff-run scan-check xprop vt-share equiv
+	scripts/ci_steps.sh final check-routed signoff-run scan-check xprop vt-share equiv latency clock-gates \
+	  random-start exceptions ports hold-buffers bus-lengths
 
 # The whole run records its figures in runs/signoff.csv, which is committed with the layout's
-# scripts that made them.
+# scripts that made them. A release run compares its figures with that file instead:
+# make signoff SIGNOFF_RUN_FLAGS=--release.
+SIGNOFF_RUN_FLAGS ?= --record
 signoff-run: $(JTF_BUILD)/final/jtf.odb
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --record --out $(SIGNOFF_DIR)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_RUN_FLAGS) --out $(SIGNOFF_DIR)
 include handoff.mk
