@@ -199,11 +199,10 @@ sources and loads are.
   run up and down the channels on M5 and M7. The SRAM clock pins are at the
   far ends of the channels, about 200 um from the gates, next to the address
   pins and the bank input registers.
-* The SRAM clock must reach the bank about 25 to 45 ps before the bank input
-  registers, which gives the hold margin at the SRAM inputs (50 ps, derated)
-  without thousands of delay buffers. The tree is therefore built with the
-  SRAM clock pins left out, and each column's SRAM gate branch is joined
-  afterwards one buffer level nearer the root than the register branch.
+* The SRAM clock must reach the bank ahead of the bank input registers, which
+  gives the hold margin at the SRAM inputs (50 ps, derated) without thousands
+  of delay buffers. The plan's 25 to 45 ps proved short at FF; the lead as
+  built is given under Clock tree.
 * Each lane has one clock gate with about 4,200 registers behind it, and the
   tree builder must split that branch into clusters.
 * Clock wires are estimated with M5's resistance and are routed on M4 to M7,
@@ -226,47 +225,87 @@ SRAM lead
 
 The plan joins each column's bank gate to the tree by hand, one buffer level
 nearer the root. We build the lead with the tree instead: every bank clock pin
-gets a clock latency of -80 ps before the tree is built, and the tree builder
+gets a clock latency of -130 ps before the tree is built, and the tree builder
 turns it into skew. The lead is made of cell and wire delay, so it shrinks at
-the fast corner by about half, and the fast corner is where the hold of the
-SRAM inputs binds. We therefore set it at the slow corner to 80 ps, which gives
-about 46 ps at FF, the top of the plan's range. A first route with 45 ps at SS
-gave only 20 to 30 ps at FF (run route-1).
+the fast corner to about half, and the fast corner is where the hold of the
+SRAM inputs binds (50 ps in the bank's view, plus 8 ps of uncertainty and the
+derate on the branches). A lead of 80 ps at SS gave 46 to 48 ps at FF (run
+route-3), which left about 2,100 hold buffers ahead of the bank inputs. At
+130 ps the lead is 53 to 67 ps at FF, and 5 buffers are left ahead of the bank
+inputs. The
+bank inputs' setup loses the same lead, but a channel register drives its
+bank through one inverter and keeps more than 400 ps.
 
-Arrival by group on the routed layout with extracted parasitics (run
-route-3), late at SS and early at FF:
+Input port registers
+~~~~~~~~~~~~~~~~~~~~
+
+A data input may change at the mean clock arrival (the specification's
+minimum input delay is zero), and the west input registers sit behind their
+own clock gate at the far west end of the tree, where they arrive after the
+mean at FF. The registers that an input port reaches through buffers alone
+(the 128 record bits) therefore get a latency of -25 ps before the tree is
+built, the same way as the banks. Sign-off allows a port register 5% of the
+period (40 ps) from the mean at every corner, and a lead of 50 ps gave 45 ps
+at SS (run route-4), so the lead stays at 25 ps (28 ps at SS in run route-5).
+
+Arrival by group on the routed layout of run route-5 at the ECO stage, late
+at SS and early at FF:
 
 ======================== ===== ======= ======= ======= =======
 group                    pins  SS mean SS skew FF mean FF skew
 ======================== ===== ======= ======= ======= =======
-band registers           15679 586 ps  50 ps   306 ps  18 ps
-channel registers        1686  585 ps  32 ps   307 ps  9 ps
-bank clock pins          32    501 ps  15 ps   261 ps  4 ps
-``pclk`` registers       433   219 ps  3 ps    111 ps  6 ps
+band registers           15626 577 ps  37 ps   298 ps  20 ps
+channel registers        1739  572 ps  23 ps   300 ps  21 ps
+bank clock pins          32    450 ps  12 ps   237 ps  11 ps
+``pclk`` registers       433   214 ps  6 ps    108 ps  6 ps
 ======================== ===== ======= ======= ======= =======
 
-In every column the bank clock pins lead the channel registers by 79 to
-92 ps at SS and by 46 to 48 ps at FF. ``scripts/clock_report.tcl`` writes
-these tables at every stage from the tree on.
+In every column the bank clock pins lead the channel registers by 113 to
+129 ps at SS and by 58 to 67 ps on average at FF (53 ps at the least).
+``scripts/clock_report.tcl`` writes these tables at every stage from the tree
+on.
 
-* ``clk`` has 17,397 sinks and 1,942 tree buffers in 13 to 22 levels. The
-  lane gates, each with about 4,200 registers behind it, are reached up to
-  270 ps before their registers, and the ungated registers wait for them.
+* ``clk`` has 17,397 sinks and 1,333 tree buffers in 11 to 21 levels. The
+  lane gates, each with about 4,200 registers behind it, are reached well
+  before their registers, and the ungated registers wait for them.
 * ``pclk`` has 433 sinks and 27 buffers in five levels.
 * Timing repair at placement takes the buffer off ports whose logic can drive
   the pin itself. The clock tree stage puts a buffer on every port whose net
-  meets a cell other than a buffer or inverter, and keeps it. That gives 146
-  ports a buffer, most of them ports wired straight to a register.
+  meets a cell other than a buffer or inverter, and keeps it.
 
 Hold
 ~~~~
 
-Hold repair adds about 12,700 buffers over the clock tree, global route and
-ECO stages. Of the endpoints that they serve, 4,490 are scan inputs. A chain
-link has no logic, and at FF the 5% derate on the part of the tree that two
-neighbours do not share costs about as much as the flop's clock-to-output
-time. About 1,000 end at the inverters ahead of the bank inputs, so the lead
-alone does not cover every bank input, and 720 end at functional data inputs.
+Hold is repaired at the clock tree, global route and ECO stages to 5 ps of
+margin at SS and FF. The repair pads only the ends that miss that margin; by
+default it also padded ends that met it narrowly, which accounted for most of
+the 5,500 buffers of route-3's global route stage. ``make hold-buffers``
+counts the hold buffers of a layout by the endpoints that they serve:
+
+=============================== ============ ============
+endpoints served                route-3      route-5
+=============================== ============ ============
+scan inputs                     8,270        58
+bank inputs                     2,125        5
+data inputs from ``tie_data``   853          394
+other data inputs               1,168        55
+mixed and logic                 300          0
+all hold buffers                12,716       512
+=============================== ============ ============
+
+The causes, and what was done at each:
+
+* Scan inputs. A chain link has no logic, and at FF the 5% derate on the part
+  of the tree that two neighbours do not share costs about as much as the
+  flop's own delay. The chains are stitched again along the tree once it is
+  built (Scan), so that 93% of the links join flops of one leaf net.
+* Bank inputs. The lead was too short at FF (SRAM lead).
+* ``tie_data``. The input registers arrive after the mean at FF (Input port
+  registers). The lead that the port skew rule allows halves the buffers but
+  leaves about three a bit.
+* Other data inputs. Register pairs without logic between them on branches
+  that part high in the tree, as the scan links were; they are few enough to
+  keep their buffers.
 
 Routing
 -------
@@ -305,19 +344,27 @@ Scan
 
 Every flop of the netlist is a ``DFFHQN`` type, and the scan swap stage
 replaces each one by the ``SDFH`` cell of the same size and threshold under the
-same name. The chains are stitched after global placement:
+same name. The chains are stitched after global placement, so that placement
+and its repair see them, and stitched again after the clock tree is built:
 
 * chains 0 to 14 hold the ``clk`` flops, split by x position into fifteen
-  strips of equal count from west to east,
-* chain 15 holds the ``pclk`` flops,
-* each chain runs from its ``scan_in`` pin down the west half of its strip and
-  back up the east half to a buffer that drives its ``scan_out`` pin, which
-  replaces the RTL's tie cell,
+  strips of equal count from west to east, and chain 15 holds the ``pclk``
+  flops,
+* after global placement each chain runs from its ``scan_in`` pin down the
+  west half of its strip and back up the east half to a buffer that drives its
+  ``scan_out`` pin, which replaces the RTL's tie cell,
+* after the tree each chain keeps its flops and ports, and visits the branches
+  of the tree depth first from its ``scan_in`` pin, taking the nearest branch
+  or flop first. In run route-5, 16,614 of the 17,782 links (93%) join two
+  flops of one leaf net, and most of the rest join sibling leaves,
 * a synchronizer's first stage (a flop whose D comes from a reset port or from
   a flop of the other clock) never ends a chain. Where the order would end on
   one, the nearest flop before it moves to the end.
 
-``SDFH`` has only an inverted output, so every link of a chain inverts.
+``SDFH`` has only an inverted output, so every link of a chain inverts, and
+the path to a ``scan_out`` pin may hold inverters that timing repair put there.
+``make scan-check`` traces every chain in the final netlist and shifts a
+pattern through it.
 
 Bus plan
 --------

@@ -11,3 +11,10 @@ route-1,first full synthesis (64485 cells),ECO on the routed database,85988,1407
 route-2,first full synthesis (64485 cells),ECO on the routed database,83822,13799,64.8,22.1,0.0,8.7,0 (6 edges at adjusted capacity),0,runs/route-2.rst
 route-3,first full synthesis (64485 cells),ECO on the routed database,84945,13960,64.9,20.0,0.0,7.7,0 (5 edges at adjusted capacity),0,runs/route-3.rst
 signoff-3,first full synthesis (64485 cells),whole sign-off from a clean checkout (route-3 layout),86000,14007,65.3,22.0,0.0,7.7,0 (5 edges at adjusted capacity),0,runs/signoff-3.rst
+route-4,first full synthesis (64485 cells),ECO on the routed database,71650,12754,64.3,12.0,0.0,5.3,0 (4 edges at adjusted capacity),0,runs/route-4.rst
+lead-30,first full synthesis (64485 cells),global route,71811,12885,64.3,22.9,0.0,5.0,not read,not routed,runs/route-5.rst
+lead-35,narrowed crossing bounds (64470 cells),ECO on the routed database,73967,13145,64.5,5.0,0.0,5.5,0 (no edge over capacity),0,runs/route-5.rst
+lead-40,narrowed crossing bounds (64470 cells),ECO on the routed database,74102,13329,64.6,10.4,0.0,5.1,not read,not read,runs/route-5.rst
+lead-0,narrowed crossing bounds (64470 cells),ECO on the routed database,74285,13216,64.5,15.6,0.0,5.2,0 (no edge over capacity),0,runs/route-5.rst
+lead-25,narrowed crossing bounds (64470 cells),ECO on the routed database,72434,13112,64.5,44.1,0.0,5.4,0 (1 edge at adjusted capacity),0,runs/route-5.rst
+route-5,narrowed crossing bounds (64470 cells),ECO on the routed database,72501,12935,64.4,20.3,0.0,5.5,0 (1 edge at adjusted capacity),0,runs/route-5.rst

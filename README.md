@@ -38,31 +38,28 @@ estimate are estimates.
 
 ## Status
 
-Not signed off yet. The whole sign-off run signoff-2 on the current layout
-passed 28 checks and failed only `record`, because the open item `jtf:record`
-no longer covered a failure once that run had written runs/signoff.csv. The row
-was removed with its file, so no open item is listed and no check is known to fail, but no
-whole run has ended in SIGNOFF PASS yet. `make signoff` is the next run.
+The table above is from signoff-2 on route-3. A whole run from a clean checkout of
+commit 570a177 (runs/signoff-3.rst) rebuilt that layout and ended in SIGNOFF PASS,
+with the outline goals in and the project's own checks passing. The layout has
+since been rebuilt with hold repaired at its causes (12,716 hold buffers down to 512,
+runs/route-4.rst and runs/route-5.rst) and narrowed crossing bounds
+(runs/exceptions-1.rst). Its whole sign-off run is next; until it is recorded, the
+figures above are those of route-3.
 
-The first whole run, signoff-1, had failed `electrical` (no buffer at
-`presetn`) and `structure` (the ignored `paddr[1:0]`); both are closed
-(runs/route-3.rst, signoff/jtf.toml). Coverage is 99.5% of lines and 99.3% of
-branches, and 29 of 30 mutants are caught.
-
-RTL freeze: the RTL is frozen at commit 32c9422, the last commit that changed
-rtl/. The frozen outline is a square die of 438.48 um with a core of
-434.16 um, at 63.1% starting utilization. Later RTL changes need a reason
-from a report, a review or a failing test.
+RTL freeze: the design is frozen at commit 32c9422. Later RTL commits changed
+simulation checks only, and the synthesized netlist stayed byte-identical. The
+frozen outline is a square die of 438.48 um with a core of 434.16 um, at 63.1%
+starting utilization.
 
 Open items, when there are any, stand in signoff/pending. The design is one
 flat level, so flat timing across a hierarchy does not apply.
 
-Known weaknesses, written down rather than fixed:
+Known weaknesses:
 
-* The mutant survivor above has no port-visible effect, so no test can catch it.
-* The RTL assertion `lanes_in_step` fires at time 0 when a simulation starts
-  from random register values before reset; sign-off's RTL runs start from
-  zeros or ones and are not affected.
+* One mutant of sign-off's draw survives its testbench: `u_xbar.gen_column[0].bank_read[0]`
+  stuck at 1 holds a station clock gate open, which no port shows. `make clock-gates`
+  catches it on RTL and on the routed netlist (runs/mutants-1.rst); sign-off's testbench
+  may not reach inside the design, so its count stays at 29 of 30.
 * The equivalence proof of `make equiv` leaves registers free and holds
   `scan_en` at 0; scan mode is covered by `make scan-check`.
 * The SRAM model is abstract: bank timing, power and IR drop are estimates.
