@@ -31,32 +31,6 @@ module jtf_xbar #(
 
   logic [COLUMNS-1:0][CODE_W-1:0] band_data;
 
-  // CHECKS
-`ifndef SYNTHESIS
-  // A random start state need not be reachable, so the checks wait for the first reset to end.
-  // rst counts as a reset once it has held for 32 cycles. A random start can raise it for one
-  // pclk period and the synchronizer stages at most, and the shortest reset holds it for five
-  // pclk periods.
-  int unsigned reset_cycles;
-  logic reset_done;
-
-  initial begin
-    reset_cycles = 0;
-    reset_done = 1'b0;
-  end
-
-  always @(posedge clk) begin
-    if (rst === 1'b1) begin
-      reset_cycles <= reset_cycles + 1;
-    end else begin
-      reset_cycles <= 0;
-    end
-    if (reset_cycles >= 32) begin
-      reset_done <= 1'b1;
-    end
-  end
-`endif
-
   // COLUMNS
   for (genvar column = 0; column < COLUMNS; column++) begin : gen_column
     logic [LANES-1:0] hit;
@@ -85,15 +59,6 @@ module jtf_xbar #(
         next_address = next_address | (hit[lane] ? request_address[lane] : '0);
       end
     end
-
-`ifndef SYNTHESIS
-    always_ff @(posedge clk) begin
-      if (rst === 1'b0 && reset_done) begin
-        assert ($onehot0(hit))
-        else $error("column %0d serves lanes %b in one cycle", column, hit);
-      end
-    end
-`endif
 
     // COLUMN CONTROL
     always_ff @(posedge clk) begin
@@ -238,5 +203,40 @@ module jtf_xbar #(
       end
     end
   end
+
+  // CHECKS
+`ifndef SYNTHESIS
+  // A random start state need not be reachable, so the checks wait for the first reset to end.
+  // rst counts as a reset once it has held for 32 cycles. A random start can raise it for one
+  // pclk period and the synchronizer stages at most, and the shortest reset holds it for five
+  // pclk periods.
+  int unsigned reset_cycles;
+  logic reset_done;
+
+  initial begin
+    reset_cycles = 0;
+    reset_done = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst === 1'b1) begin
+      reset_cycles <= reset_cycles + 1;
+    end else begin
+      reset_cycles <= 0;
+    end
+    if (reset_cycles >= 32) begin
+      reset_done <= 1'b1;
+    end
+  end
+
+  for (genvar column = 0; column < COLUMNS; column++) begin : gen_check
+    always_ff @(posedge clk) begin
+      if (rst === 1'b0 && reset_done) begin
+        assert ($onehot0(gen_column[column].hit))
+        else $error("column %0d serves lanes %b in one cycle", column, gen_column[column].hit);
+      end
+    end
+  end
+`endif
 
 endmodule
