@@ -66,10 +66,16 @@ export PLACE_DENSITY = 0.60
 export WRITE_STATION_CELLS = u_west.write_*
 export WEST_INPUT_CELLS = u_west.input_data*
 export WEST_INPUT_OFFSET = 10
+export EAST_OUTPUT_CELLS = u_east.u_beat_fifo.out_data* u_east.u_beat_fifo.out_valid* \
+  u_east.u_result_fifo.out_data* u_east.u_result_fifo.out_valid*
+export EAST_OUTPUT_OFFSET = 10
 GLOBAL_PLACE_VARS = PLACE_DENSITY CHANNEL_DENSITY MACRO_HALO_X WRITE_STATION_CELLS \
-  WEST_INPUT_CELLS WEST_INPUT_OFFSET
+  WEST_INPUT_CELLS WEST_INPUT_OFFSET EAST_OUTPUT_CELLS EAST_OUTPUT_OFFSET
 export PLACE_SETUP_MARGIN = 0
-DETAIL_PLACE_VARS = PLACE_SETUP_MARGIN
+# Repair keeps wires shorter than the bus plan's repeater spacing of 150 um, with room for
+# legalization.
+export REPEATER_SPACING = 120
+DETAIL_PLACE_VARS = PLACE_SETUP_MARGIN REPEATER_SPACING WEST_INPUT_CELLS EAST_OUTPUT_CELLS
 
 # CLOCK TREE
 export CLOCK_WIRE_LAYER = M5

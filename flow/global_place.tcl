@@ -103,19 +103,19 @@ foreach ram [$block getInsts] {
 }
 puts "bank input registers placed at their pins: $moved"
 
-# WRITE BUS ANCHORS
+# WRITE BUS ANCHORS AND PORT REGISTERS
 # The second write station drives every column, and a driver anywhere within
 # its loads' span gives the same wire length, so the placer leaves it beside
-# the first station. It is held at the middle of the band instead, and the
-# west input register beside the west pins, each in a block of rows. The
+# the first station. It is held at the middle of the band instead, the west
+# input register beside the west pins and the east FIFO outputs beside the
+# east pins, each in a block of rows. The
 # encoder and the first station find their places between them.
-proc hold_block {pattern center_x center_y} {
+proc hold_block {pattern center_x center_y across} {
   set block [ord::get_db_block]
   set cells {}
   foreach cell [get_cells $pattern] {
     lappend cells [sta::sta_to_db_inst $cell]
   }
-  set across 12
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set cell_width [[[lindex $cells 0] getMaster] getWidth]
   set rows [expr {([llength $cells] + $across - 1) / $across}]
@@ -135,9 +135,11 @@ proc hold_block {pattern center_x center_y} {
 
 set core [$block getCoreArea]
 set band_middle [expr {([$core yMin] + [$core yMax]) / 2}]
-lappend held {*}[hold_block $::env(WRITE_STATION_CELLS) [expr {([$core xMin] + [$core xMax]) / 2}] $band_middle]
+lappend held {*}[hold_block $::env(WRITE_STATION_CELLS) [expr {([$core xMin] + [$core xMax]) / 2}] $band_middle 12]
 lappend held {*}[hold_block $::env(WEST_INPUT_CELLS) \
-  [expr {[$core xMin] + round($::env(WEST_INPUT_OFFSET) * $dbu)}] $band_middle]
+  [expr {[$core xMin] + round($::env(WEST_INPUT_OFFSET) * $dbu)}] $band_middle 12]
+lappend held {*}[hold_block $::env(EAST_OUTPUT_CELLS) \
+  [expr {[$core xMax] - round($::env(EAST_OUTPUT_OFFSET) * $dbu)}] $band_middle 8]
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
