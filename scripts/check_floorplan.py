@@ -442,6 +442,9 @@ def check_bus_plan(design, masters, sram, core, settings):
     band = (core[1] + height, core[3] - height)
     middle = (core[0] + core[2]) / 2
     edge_reach = 2 * float(settings["WEST_INPUT_OFFSET"])
+    # The read data pins lie along the bank's edge that faces the band, up to this far from it.
+    read_reach = max(r[3] for name, p in masters[sram]["pins"].items() if name.startswith("rd_out")
+                     for r in p["rects"])
     banks = {}
     for name, component in design["components"].items():
         if component["master"] == sram:
@@ -480,7 +483,8 @@ def check_bus_plan(design, masters, sram, core, settings):
             return not (near and bank[1] <= y <= bank[3])
         if rule == "column":
             left, right = column_span(name)
-            return not left <= x <= right or not in_band
+            beside_read_pins = band[0] - read_reach <= y <= band[1] + read_reach
+            return not left <= x <= right or not beside_read_pins
         if rule.startswith("toward "):
             left, right = column_span(name)
             other = spans[rule[7:]]
@@ -495,7 +499,7 @@ def check_bus_plan(design, masters, sram, core, settings):
         "middle": f"within a column pitch ({pitch:.2f} um) of the middle",
         "band": "in the band",
         "channel": "in their bank's channel",
-        "column": "under their column",
+        "column": "under their column, in the band or beside the read pins",
     }
     for _, _, rule in BUS_GROUPS.values():
         if rule and rule.startswith("toward "):
