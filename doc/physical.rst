@@ -231,8 +231,8 @@ the fast corner to about half, and the fast corner is where the hold of the
 SRAM inputs binds (50 ps in the bank's view, plus 8 ps of uncertainty and the
 derate on the branches). A lead of 80 ps at SS gave 46 to 48 ps at FF (run
 route-3), which left about 2,100 hold buffers ahead of the bank inputs. At
-130 ps the lead is 53 to 67 ps at FF, and 5 buffers are left ahead of the bank
-inputs. The
+130 ps the lead is 65 to 75 ps at FF, and no buffer is left ahead of a bank
+input (run route-6). The
 bank inputs' setup loses the same lead, but a channel register drives its
 bank through one inverter and keeps more than 400 ps.
 
@@ -246,26 +246,26 @@ mean at FF. The registers that an input port reaches through buffers alone
 (the 128 record bits) therefore get a latency of -25 ps before the tree is
 built, the same way as the banks. Sign-off allows a port register 5% of the
 period (40 ps) from the mean at every corner, and a lead of 50 ps gave 45 ps
-at SS (run route-4), so the lead stays at 25 ps (28 ps at SS in run route-5).
+at SS (run route-4), so the lead stays at 25 ps (24 ps at SS in run route-6).
 
-Arrival by group on the routed layout of run route-5 at the ECO stage, late
+Arrival by group on the routed layout of run route-6 at the ECO stage, late
 at SS and early at FF:
 
 ======================== ===== ======= ======= ======= =======
 group                    pins  SS mean SS skew FF mean FF skew
 ======================== ===== ======= ======= ======= =======
-band registers           15626 577 ps  37 ps   298 ps  20 ps
-channel registers        1739  572 ps  23 ps   300 ps  21 ps
-bank clock pins          32    450 ps  12 ps   237 ps  11 ps
-``pclk`` registers       433   214 ps  6 ps    108 ps  6 ps
+band registers           15636 647 ps  35 ps   339 ps  20 ps
+channel registers        1729  639 ps  31 ps   339 ps  27 ps
+bank clock pins          32    503 ps  8 ps    267 ps  9 ps
+``pclk`` registers       433   224 ps  7 ps    116 ps  3 ps
 ======================== ===== ======= ======= ======= =======
 
-In every column the bank clock pins lead the channel registers by 113 to
-129 ps at SS and by 58 to 67 ps on average at FF (53 ps at the least).
+In every column the bank clock pins lead the channel registers by 131 to
+142 ps at SS and by 67 to 75 ps on average at FF (65 ps at the least).
 ``scripts/clock_report.tcl`` writes these tables at every stage from the tree
 on.
 
-* ``clk`` has 17,397 sinks and 1,333 tree buffers in 11 to 21 levels. The
+* ``clk`` has 17,397 sinks and 2,136 tree buffers in 14 to 26 levels. The
   lane gates, each with about 4,200 registers behind it, are reached well
   before their registers, and the ungated registers wait for them.
 * ``pclk`` has 433 sinks and 27 buffers in five levels.
@@ -283,14 +283,15 @@ the 5,500 buffers of route-3's global route stage. ``make hold-buffers``
 counts the hold buffers of a layout by the endpoints that they serve:
 
 =============================== ============ ============
-endpoints served                route-3      route-5
+endpoints served                route-3      route-6
 =============================== ============ ============
-scan inputs                     8,270        58
-bank inputs                     2,125        5
-data inputs from ``tie_data``   853          394
-other data inputs               1,168        55
-mixed and logic                 300          0
-all hold buffers                12,716       512
+scan inputs                     8,270        84
+bank inputs                     2,125        0
+data inputs from ``tie_data``   853          426
+other data inputs               1,168        599
+output ports                    0            57
+mixed and logic                 300          6
+all hold buffers                12,716       1,172
 =============================== ============ ============
 
 The causes, and what was done at each:
@@ -298,14 +299,15 @@ The causes, and what was done at each:
 * Scan inputs. A chain link has no logic, and at FF the 5% derate on the part
   of the tree that two neighbours do not share costs about as much as the
   flop's own delay. The chains are stitched again along the tree once it is
-  built (Scan), so that 93% of the links join flops of one leaf net.
+  built (Scan), so that 90% of the links join flops of one leaf net.
 * Bank inputs. The lead was too short at FF (SRAM lead).
 * ``tie_data``. The input registers arrive after the mean at FF (Input port
   registers). The lead that the port skew rule allows halves the buffers but
   leaves about three a bit.
 * Other data inputs. Register pairs without logic between them on branches
-  that part high in the tree, as the scan links were; they are few enough to
-  keep their buffers.
+  that part high in the tree, as the scan links were. Their count moves from
+  layout to layout with the share of cells that setup repair takes to SLVT
+  (92 in route-4, 599 in route-6), and was not worked further.
 
 Routing
 -------
@@ -355,7 +357,7 @@ and its repair see them, and stitched again after the clock tree is built:
   ``scan_out`` pin, which replaces the RTL's tie cell,
 * after the tree each chain keeps its flops and ports, and visits the branches
   of the tree depth first from its ``scan_in`` pin, taking the nearest branch
-  or flop first. In run route-5, 16,614 of the 17,782 links (93%) join two
+  or flop first. In run route-6, 15,948 of the 17,782 links (90%) join two
   flops of one leaf net, and most of the rest join sibling leaves,
 * a synchronizer's first stage (a flop whose D comes from a reset port or from
   a flop of the other clock) never ends a chain. Where the order would end on
@@ -391,9 +393,9 @@ write, banks     175 to each   station 2 to the bank input     bank input regist
 read address     11 + 4        sequencer request, column       column registers in the band,     M4 and M6,     on hops
                  enables, per  read address register, bank     between their column and the      then M3, M5    over 150 um
                  column        input register                  sequencer                         and M7
-bank read        39 per bank   SRAM read data (lowest 68 um    capture registers in the band     M4, then M3,   on hops
-                               of the bank) to the capture     under their column                M5 and M7      over 150 um
-                               register with the pair mux
+bank read        39 per bank   SRAM read data (lowest 68 um    capture registers under their     M4, then M3,   on hops
+                               of the bank) to the capture     column, in the band or beside     M5 and M7      over 150 um
+                               register with the pair mux      the read pins
 column read      8 x 39        capture, column register        column registers and band         M4 and M6, M3  on hops
                                (north or south pair), band     stations in the band between      and M5 across  over 150 um
                                station, lane select register   their column and the lane         the band
@@ -410,13 +412,21 @@ The regions are derived from the floorplan sizes. The edge reach of 20 um is
 twice the offset of the west input block (``WEST_INPUT_OFFSET``), and a
 column pitch is two banks and a channel (54.27 um). A register lies between
 its column and a group when its x lies between the column's span and the
-group's span. Every region other than the channel lies in the band.
+group's span. Every region other than the channel and the read capture's lies
+in the band. The read capture may also stand in the mouth of its column's
+channels, beside the read data pins, which lie within 68 um of the bank edge
+that faces the band: in run route-6 the placer put 36 of column 4's capture
+registers up to 15 um into those mouths, next to their pins.
 
-The placement follows the plan because three groups are placed by query
+The placement follows the plan because four groups are placed by query
 before global placement: the bank input registers beside their pins, the
-second write station at the middle of the band and the west input register
-beside the west pins. The rest is left to the placer, whose timing repair
-also puts in the repeaters. It sizes them for timing, mostly ``INVx1`` to
+second write station at the middle of the band, the west input register
+beside the west pins and the east FIFO output registers beside the east pins.
+The two port blocks are held while placement repair runs, and move only to
+legalize. The rest is left to the placer. Placement repair puts a repeater on
+every wire longer than 120 um, which keeps each stretch under the plan's
+150 um after legalization (at 135 um, four stretches still reached 153.7 um,
+run route-6). It sizes the repeaters for timing, mostly ``INVx1`` to
 ``BUFx6f``, smaller than the trial's ``BUFx8`` to ``BUFx12f``.
 
 The CI check (``make check-floorplan``) holds the placed design to the table.

@@ -18,3 +18,6 @@ lead-40,narrowed crossing bounds (64470 cells),ECO on the routed database,74102,
 lead-0,narrowed crossing bounds (64470 cells),ECO on the routed database,74285,13216,64.5,15.6,0.0,5.2,0 (no edge over capacity),0,runs/route-5.rst
 lead-25,narrowed crossing bounds (64470 cells),ECO on the routed database,72434,13112,64.5,44.1,0.0,5.4,0 (1 edge at adjusted capacity),0,runs/route-5.rst
 route-5,narrowed crossing bounds (64470 cells),ECO on the routed database,72501,12935,64.4,20.3,0.0,5.5,0 (1 edge at adjusted capacity),0,runs/route-5.rst
+g-1,narrowed crossing bounds (64470 cells),final stage (placed design failed the floorplan check),not read,not read,not read,not read,not read,not read,not read,not read,runs/route-6.rst
+g-3,narrowed crossing bounds (64470 cells),final stage (placed design failed the floorplan check),not read,not read,not read,not read,not read,not read,not read,not read,runs/route-6.rst
+route-6,narrowed crossing bounds (64470 cells),ECO on the routed database,73970,13463,64.6,15.3,0.0,5.4,0 (2 edges at adjusted capacity),0,runs/route-6.rst
