@@ -11,7 +11,7 @@ and two asynchronous clocks.
 
 The ports and registers are specified in the interface specification, and the
 floorplan and pin order in the physical design notes. The views described here
-are those of the layout of run route-3.
+are those of the layout of run route-6.
 
 Views
 -----
@@ -68,22 +68,24 @@ The GDS holds each bank as an empty cell, because the kit has no layout of
 takes the bank from its LEF pins, as the block's own sign-off does.
 
 Corners and timing of the views, from the hand-off sessions on the layout of
-run route-3:
+run route-6, against the whole sign-off run signoff-4 on the same layout:
 
-====== ============== ======== ======== ============== ============== ==========
-corner conditions     setup    hold     ``clk``        ``pclk``       ``clk``
-                      slack    slack    insertion      insertion      minimum
-                                                                      period
-====== ============== ======== ======== ============== ============== ==========
-SS     0.63 V, 100 C  +20.0 ps +21.6 ps 434 to 597 ps  166 to 210 ps  780 ps
-TT     0.70 V, 25 C   +134 ps  +13.0 ps 327 to 441 ps  127 to 158 ps  554 ps
-FF     0.77 V, 0 C    +191 ps  +7.7 ps  266 to 352 ps  104 to 127 ps  439 ps
-====== ============== ======== ======== ============== ============== ==========
+====== ============== ============= ============= ============= =============
+corner conditions     setup slack,  hold slack,   setup slack,  hold slack,
+                      hand-off      hand-off      sign-off      sign-off
+====== ============== ============= ============= ============= =============
+SS     0.63 V, 100 C  +36.1 ps      -11.8 ps      +17.5 ps         +4.3 ps
+TT     0.70 V, 25 C   +141.4 ps     -17.3 ps      +121.1 ps         +1.8 ps
+FF     0.77 V, 0 C    +182.0 ps     -3.0 ps       +178.3 ps         +2.8 ps
+====== ============== ============= ============= ============= =============
 
-The insertion range runs from the early tree path at the fastest input slew
-to the late one at the slowest. The whole sign-off run signoff-2, on the
-same layout, read +22.0 ps of setup slack at SS and +7.7 ps of hold slack at
-FF.
+The hand-off sessions time the block on the router's extraction, which is
+also the hand-off SPEF, with the functional SDC less its driving cells. There
+they read hold misses of up to 17 ps on scan links and chain inputs, which the
+sign-off command, on its own extraction and with the drivers, does not see.
+The cause was not traced. A chip that times the block flat on the hand-off
+SPEF will see those misses, and should take the sign-off figures as the
+block's own.
 
 Constraints
 ~~~~~~~~~~~
@@ -181,8 +183,8 @@ Clocks
 ==================== =========== ===================================================
 clock                period      registers
 ==================== =========== ===================================================
-``clk``              0.8 ns      main domain, 17,397 sinks (run route-3)
-``pclk``             10 ns       APB register file, 433 sinks (run route-3)
+``clk``              0.8 ns      main domain, 17,397 sinks (run route-6)
+``pclk``             10 ns       APB register file, 433 sinks (run route-6)
 ==================== =========== ===================================================
 
 * ``clk`` and ``pclk`` are asynchronous and need no phase relation. Every path
@@ -317,16 +319,19 @@ In shift mode every clocked port keeps 40% of the 10 ns period (4 ns)
 outside. The block was timed with inputs driven by ``BUFx2_ASAP7_75t_R``, the
 clocks by ``BUFx4_ASAP7_75t_R``, and with loads of 4 fF on ``tie_ready``,
 20 fF on the east outputs and 10 fF on the north outputs. Stronger loads or
-weaker drivers need a new check of the block. Port skew was 17.6 ps in run
-signoff-2.
+weaker drivers need a new check of the block. Port skew was 21.6 ps in run
+signoff-4. The 128 west input registers are clocked about 20 ps ahead of the
+mean arrival at SS, so that an input that changes at the mean arrival meets
+their hold (physical design notes, Input port registers).
 
 Scan
 ----
 
 Every flop is a scan flop on one of 16 chains. Chains 0 to 14 hold the
 ``clk`` flops, chain ``k`` those of the ``k``-th of fifteen strips of the die
-from west to east, and chain 15 holds the ``pclk`` flops, so no chain mixes the clocks. Every clock gate takes
-``scan_en`` as its test enable.
+from west to east, and chain 15 holds the ``pclk`` flops, so no chain mixes
+the clocks. Within its strip a chain follows the clock tree, leaf net by leaf
+net. Every clock gate takes ``scan_en`` as its test enable.
 
 Shift is run as follows:
 
@@ -338,7 +343,7 @@ Shift is run as follows:
   output. A chain with an odd number of flops returns the complement of what
   was shifted in.
 
-The chains of the final netlist of run route-3:
+The chains of the final netlist of run route-6:
 
 ================================== ======== ======= ===============
 chains                             clock    flops   ``scan_out``
@@ -360,9 +365,9 @@ The drop inside the block and the drop of the chip's bumps, package and grid
 add up, so the 3% is split between the levels. The block was analysed from
 its feed points on the M9 straps:
 
-* Run signoff-2 (routed, layout of route-3) read 0.80% (5.6 mV) at 235.6 mW,
+* Run signoff-4 (routed, layout of route-6) read 0.64% (4.5 mV) at 237.9 mW,
   of which 188 mW are the banks.
-* Scaled to the 260 mW budget, that is about 0.9%.
+* Scaled to the 260 mW budget, that is about 0.7%.
 
 We therefore keep 1% (7 mV) of each rail for the block and leave 2% (14 mV)
 for the chip, from the supply to the block's feed points. The chip must hold
@@ -384,8 +389,7 @@ command extracts its own. On route-3 the clock insertion differed by about
 west and ready inputs than flat timing on the sign-off parasitics (run
 handoff-1).
 
-The design is not yet signed off, as the README's status says. The views were
-built from the layout of run route-3, whose whole sign-off run (signoff-2)
-failed only the check that records its figures. The Liberty models were
+The views were built from the layout of run route-6, whose whole sign-off run
+(signoff-4) ended in SIGNOFF PASS. The Liberty models were
 compared with the block's own flat timing at SS, not with a chip level,
 because no chip level exists in this repository.

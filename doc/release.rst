@@ -1,0 +1,60 @@
+Release 1.0
+===========
+
+Release 1.0 of Spiraea-JTF is the block at full size: 32 banks, two lanes,
+every unit, routed on the square die of 438.48 um that was fixed at RTL
+freeze. It holds:
+
+* the RTL (frozen at commit 32c9422; later commits changed simulation checks
+  only, with a byte-identical synthesized netlist), the reference model and
+  the testbench,
+* the constraints by mode, the synthesis script and the layout flow from
+  floorplan to ECO and GDS,
+* the bus plan, floorplan and pin order (doc/physical.rst), the interface
+  specification and the integration notes,
+* the hand-off views that ``make handoff`` writes: GDS, abstract LEF, Liberty
+  and SPEF for each corner, the netlist and a stand-alone SDC for each mode
+  and corner.
+
+Sign-off
+--------
+
+The layout is that of run route-6. ``make signoff`` from a clean checkout of
+commit b25986b rebuilt it from synthesis and ran the whole sign-off with its
+figures recorded (run signoff-4)::
+
+   SIGNOFF PASS jtf: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+   faults, record
+
+The project's own checks passed in the same run: scan shift through all 16
+chains, the four-state runs on RTL and netlist, the SLVT share, equivalence,
+the latency table, the column clock gates, the random-start runs and the
+exception accounting. Setup is +17.5 ps at SS, hold +2.8 ps at FF, and the
+static IR drop 0.64%, the last two resting on the abstract bank model.
+
+The bus plan is held to the placed design by ``make check-floorplan``
+(runs/busplan-1.rst gives the routed measurement by layer on route-3, and
+signoff-4 the same report on route-6). The latency is 21, 20, 19 and 18 cycles
+by slot in both lanes, on the RTL and on the routed netlist
+(runs/latency-1.rst, and ``make latency`` in signoff-4).
+
+The release commit adds the run's figures (runs/signoff.csv) and records to
+that commit, and no file that the build reads. The sign-off command's release
+run (``make signoff SIGNOFF_RUN_FLAGS=--release``) and ``make handoff`` from a
+clean checkout of the release commit have not been run yet. ``make handoff``
+ran on the same layout, rebuilt in a folder of its own from the same flow, and
+wrote every view; its six SDCs gave the project SDC's port slacks on the
+hand-off views to within 0.006 ps.
+
+Known weaknesses
+----------------
+
+* One mutant survives sign-off's testbench: a station clock gate's enable
+  stuck at 1, which no port shows. ``make clock-gates`` catches it on RTL and
+  netlist.
+* 1,172 hold buffers remain, 599 of them on short register-to-register paths.
+* The hand-off SPEF is the router's extraction, on which a flat timing run
+  reads hold misses of up to 17 ps on scan links that sign-off's extraction
+  does not show; the Liberty models' clock-to-output arcs carry no derate.
+* Bank timing, power and IR drop rest on the abstract SRAM model and are
+  estimates.

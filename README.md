@@ -12,44 +12,57 @@ block with a 1.25 GHz main clock and an APB configuration port.
 
 ## Targets and results
 
-Figures of the whole sign-off run signoff-2 (runs/signoff-2.rst), on the layout of
-run route-3, which the flow at commit 3e5b6e3 rebuilds from a clean checkout.
-Figures that depend on the SRAM's typical-only timing view or on the 5 mW per bank
-estimate are estimates.
+Figures of the whole sign-off run signoff-4 (runs/signoff-4.rst): `make signoff` from a
+clean checkout of commit b25986b, which rebuilt the layout of run route-6 from
+synthesis to GDS. Figures that depend on the SRAM's typical-only timing view or on the
+5 mW per bank estimate are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| main clock `clk`, setup at SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | 0.8 ns, slack >= 0 | +22.0 ps (estimate on bank paths) | signoff-2 |
-| hold at SS and at FF, 8 ps uncertainty | slack >= 0 | +21.4 ps at SS, +7.7 ps at FF | signoff-2 |
-| APB clock `pclk`, asynchronous | 10 ns | met in both modes | signoff-2 |
-| scan shift, both clocks | 10 ns | setup +68.4 ps, hold +7.7 ps; 16 chains shift a pattern through | signoff-2, `make scan-check` |
-| west input delay | 360 ps | met, port skew 17.6 ps | signoff-2 |
-| east output delay | 400 ps | met | signoff-2 |
-| APB input and output delay | 40% of 10 ns | met | signoff-2 |
-| latency, bank read to east port, equal across lanes | at most 22 cycles | 21, 20, 19, 18 by slot on RTL and on the routed netlist | bench workload run on RTL and at gate level |
+| main clock `clk`, setup at SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | 0.8 ns, slack >= 0 | +17.5 ps (estimate on bank paths) | signoff-4 |
+| hold at SS and at FF, 8 ps uncertainty | slack >= 0 | +4.3 ps at SS, +2.8 ps (+1.8 ps at TT) at FF | signoff-4 |
+| APB clock `pclk`, asynchronous | 10 ns | met in both modes | signoff-4 |
+| scan shift, both clocks | 10 ns | setup +17.5 ps, hold +4.3 ps; 16 chains shift a pattern through | signoff-4, `make scan-check` |
+| west input delay | 360 ps | met, port skew 21.6 ps | signoff-4, `make ports` |
+| east output delay | 400 ps | met | signoff-4, `make ports` |
+| APB input and output delay | 40% of 10 ns | met | signoff-4 |
+| latency, bank read to east port, equal across lanes | at most 22 cycles | 21, 20, 19, 18 by slot in both lanes, on RTL and on the routed netlist | `make latency` in signoff-4 |
 | filter rate | at least 1,980 per 1,000 cycles | 1,997 | bench workload run |
-| outline, square at 63% starting utilization | fixed at RTL freeze | die 438.48 um, core 434.16 um, 63.1% at start, 65.3% routed | doc/physical.rst, signoff-2 |
+| outline, square at 63% starting utilization | fixed at RTL freeze | die 438.48 um (192,265 um2), core 434.16 um, 63.1% at start, 65.0% routed | signoff-4 goals |
 | pin edges | record west, outputs east, APB, clocks, resets and scan north | as specified | `make check-floorplan` |
-| signal layers | M1 to M7; power M8, M9 | M2 to M7 signals, M8 and M9 power mesh | signoff-2 routing |
-| SLVT share | at most 35% of cells | 7.8% | `make vt-share` |
-| static IR drop | within 3% per rail, 5 mW per bank | 0.80% (5.6 mV) at 235.6 mW (estimate) | signoff-2 |
-| DRC and LVS | no error class beyond a stock block's | pass | signoff-2 |
+| bus plan | stations, regions, repeaters every 150 um | every rule met on the placed design | `make check-floorplan`, `make bus-lengths` |
+| signal layers | M1 to M7; power M8, M9 | M2 to M7 signals, M8 and M9 power mesh | signoff-4 routing |
+| SLVT share | at most 35% of cells | 8.1% | `make vt-share` |
+| static IR drop | within 3% per rail, 5 mW per bank | 0.64% (4.5 mV) at 237.9 mW (estimate) | signoff-4 |
+| DRC and LVS | no error class beyond a stock block's | pass | signoff-4 |
 | full scan and clock gating | throughout | every flop on a chain, 81 clock gates | `make scan-check`, synthesis |
 
 ## Status
 
-The table above is from signoff-2 on route-3. A whole run from a clean checkout of
-commit 570a177 (runs/signoff-3.rst) rebuilt that layout and ended in SIGNOFF PASS,
-with the outline goals in and the project's own checks passing. The layout has
-since been rebuilt with hold repaired at its causes (12,716 hold buffers down to 512,
-runs/route-4.rst and runs/route-5.rst) and narrowed crossing bounds
-(runs/exceptions-1.rst). Its whole sign-off run is next; until it is recorded, the
-figures above are those of route-3.
+Signed off. The whole sign-off run signoff-4, `make signoff` from a clean checkout of
+commit b25986b, ended in SIGNOFF PASS (28 checks; frozen, antenna, rebuilt, levels,
+faults and record not applicable), and the project's own checks passed in the same run.
+No item is open in signoff/pending.
+
+Release 1.0 is the commit that records that run (doc/release.rst). The release run of
+the sign-off command (`make signoff SIGNOFF_RUN_FLAGS=--release` from a clean checkout
+of the release commit) and `make handoff` from that checkout have not been run yet:
+they are the next runs. `make handoff` ran on the same layout built in another folder
+and wrote every view.
 
 RTL freeze: the design is frozen at commit 32c9422. Later RTL commits changed
 simulation checks only, and the synthesized netlist stayed byte-identical. The
 frozen outline is a square die of 438.48 um with a core of 434.16 um, at 63.1%
 starting utilization.
+
+Closed since the first sign-off: hold is repaired at its causes (12,716 hold buffers
+on route-3, 1,172 on route-6: runs/route-4.rst to route-6.rst), the crossing bounds
+cover only paths between the clocks' registers (73,124 excepted endpoints to
+37,366, runs/exceptions-1.rst), the RTL checks wait for a completed reset
+(`make random-start`), port paths are reported by group (runs/ports-1.rst), the bus
+plan is held to the layout and measured (runs/busplan-1.rst), the latency table is
+printed on RTL and netlist (runs/latency-1.rst), and the hand-off SDCs stand alone
+(runs/handoff-1.rst).
 
 Open items, when there are any, stand in signoff/pending. The design is one
 flat level, so flat timing across a hierarchy does not apply.
@@ -60,6 +73,10 @@ Known weaknesses:
   stuck at 1 holds a station clock gate open, which no port shows. `make clock-gates`
   catches it on RTL and on the routed netlist (runs/mutants-1.rst); sign-off's testbench
   may not reach inside the design, so its count stays at 29 of 30.
+* 1,172 hold buffers remain, 599 of them on short register-to-register paths whose count
+  moves with the share of SLVT cells that setup repair chooses (runs/route-6.rst).
+* The hand-off Liberty models' clock-to-output arcs carry no OCV derate; the integration
+  notes say how to apply it.
 * The equivalence proof of `make equiv` leaves registers free and holds
   `scan_en` at 0; scan mode is covered by `make scan-check`.
 * The SRAM model is abstract: bank timing, power and IR drop are estimates.
@@ -71,11 +88,15 @@ The test command is
     make ci
 
 which runs the reference model's tests, the sign-off command on the specification
-lock, the design description and the testbench, synthesis and the layout flow at full
-size, the floorplan check and early sign-off on the placed design. `make signoff`
-rebuilds every stage from a clean checkout to GDS and runs the whole sign-off.
-`make handoff` writes the views for chip integration (GDS, abstract LEF, Liberty and
-SPEF for each corner, netlist and SDCs) to build/jtf/handoff/.
+lock, the design description, the testbench, coverage and mutants, the RTL from random
+start states, synthesis and the layout flow at full size, the floorplan and bus plan
+check, early sign-off on the placed design, and the project's own checks on the routed
+netlist (scan shift, four-state run, SLVT share, equivalence, latency, column clock
+gates, exception accounting). `make signoff` rebuilds every stage from a clean checkout
+to GDS, runs the whole sign-off and those checks, and writes the port, hold buffer and
+bus length reports. `make handoff` writes the views for chip integration (GDS, abstract
+LEF, Liberty and SPEF for each corner, netlist, and a stand-alone SDC for each mode and
+corner) to build/jtf/handoff/.
 
 The project needs the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), Verilator,
 Yosys, OpenROAD, KLayout, Python 3 with NumPy and pytest, and the sign-off command
@@ -89,8 +110,9 @@ the step each one runs are listed in [tools/README.rst](tools/README.rst).
 |---|---|
 | [doc/plan.rst](doc/plan.rst) | design plan: units, record layout, schedule, lane arithmetic, latency, clocking and resets |
 | [doc/interface.rst](doc/interface.rst) | ports, streams, registers and the outcome where requests meet |
-| [doc/physical.rst](doc/physical.rst) | floorplan, pin order, power grid, clock plan and bus plan |
+| [doc/physical.rst](doc/physical.rst) | floorplan, pin order, power grid, clock plan, hold and bus plan |
 | [doc/integration.rst](doc/integration.rst) | integration notes: views, outline, supplies, clocks and resets, scan, budgets |
 | [doc/design_review.rst](doc/design_review.rst) | review findings, fixes and the tests that cover them |
+| [doc/release.rst](doc/release.rst) | what release 1.0 holds and how it was signed off |
 | [runs/](runs/) | table of layout runs and a record of each run that decided something |
 | [signoff/](signoff/) | sign-off configuration, the specification's limits and the open items |
