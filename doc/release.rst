@@ -44,7 +44,7 @@ run (``make signoff SIGNOFF_RUN_FLAGS=--release``) and ``make handoff`` from a
 clean checkout of the release commit have not been run yet. ``make handoff``
 ran on the same layout, rebuilt in a folder of its own from the same flow, and
 wrote every view; its six SDCs gave the project SDC's port slacks on the
-hand-off views to within 0.006 ps.
+hand-off views to within 0.006 ps (run handoff-2).
 
 Known weaknesses
 ----------------

@@ -48,7 +48,7 @@ Release 1.0 is the commit that records that run (doc/release.rst). The release r
 the sign-off command (`make signoff SIGNOFF_RUN_FLAGS=--release` from a clean checkout
 of the release commit) and `make handoff` from that checkout have not been run yet:
 they are the next runs. `make handoff` ran on the same layout built in another folder
-and wrote every view.
+and wrote every view (runs/handoff-2.rst).
 
 RTL freeze: the design is frozen at commit 32c9422. Later RTL commits changed
 simulation checks only, and the synthesized netlist stayed byte-identical. The
