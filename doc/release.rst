@@ -38,13 +38,15 @@ signoff-4 the same report on route-6). The latency is 21, 20, 19 and 18 cycles
 by slot in both lanes, on the RTL and on the routed netlist
 (runs/latency-1.rst, and ``make latency`` in signoff-4).
 
-The release commit adds the run's figures (runs/signoff.csv) and records to
-that commit, and no file that the build reads. The sign-off command's release
-run (``make signoff SIGNOFF_RUN_FLAGS=--release``) and ``make handoff`` from a
-clean checkout of the release commit have not been run yet. ``make handoff``
-ran on the same layout, rebuilt in a folder of its own from the same flow, and
-wrote every view; its six SDCs gave the project SDC's port slacks on the
-hand-off views to within 0.006 ps (run handoff-2).
+The release commit, a24bec1, adds the run's figures (runs/signoff.csv) and
+records to that commit, and no file that the build reads. ``make signoff
+SIGNOFF_RUN_FLAGS=--release`` from a clean checkout of a24bec1 rebuilt the
+layout and ended in SIGNOFF PASS with the release bars, every figure equal to
+the recorded ones (run release-1). ``make handoff`` ran on the same layout,
+rebuilt in a folder of its own from the same flow, and wrote every view; its
+six SDCs gave the project SDC's port slacks on the hand-off views to within
+0.006 ps (run handoff-2). It has not been run from a clean checkout of the
+release commit.
 
 Known weaknesses
 ----------------

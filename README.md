@@ -44,11 +44,12 @@ commit b25986b, ended in SIGNOFF PASS (28 checks; frozen, antenna, rebuilt, leve
 faults and record not applicable), and the project's own checks passed in the same run.
 No item is open in signoff/pending.
 
-Release 1.0 is the commit that records that run (doc/release.rst). The release run of
-the sign-off command (`make signoff SIGNOFF_RUN_FLAGS=--release` from a clean checkout
-of the release commit) and `make handoff` from that checkout have not been run yet:
-they are the next runs. `make handoff` ran on the same layout built in another folder
-and wrote every view (runs/handoff-2.rst).
+Release 1.0 is commit a24bec1, which records that run (doc/release.rst). The release
+run of the sign-off command, `make signoff SIGNOFF_RUN_FLAGS=--release` from a clean
+checkout of a24bec1, ended in SIGNOFF PASS (29 checks, `record` among them) with every
+figure equal to the recorded ones (runs/release-1.rst). `make handoff` ran on the same
+layout built in another folder and wrote every view (runs/handoff-2.rst); it has not
+been run from a clean checkout of the release commit.
 
 RTL freeze: the design is frozen at commit 32c9422. Later RTL commits changed
 simulation checks only, and the synthesized netlist stayed byte-identical. The
