@@ -80,12 +80,17 @@ FF     0.77 V, 0 C    +182.0 ps     -3.0 ps       +178.3 ps         +2.8 ps
 ====== ============== ============= ============= ============= =============
 
 The hand-off sessions time the block on the router's extraction, which is
-also the hand-off SPEF, with the functional SDC less its driving cells. There
-they read hold misses of up to 17 ps on scan links and chain inputs, which the
-sign-off command, on its own extraction and with the drivers, does not see.
-The cause was not traced. A chip that times the block flat on the hand-off
-SPEF will see those misses, and should take the sign-off figures as the
-block's own.
+also the hand-off SPEF, with the functional SDC less its driving cells. Their
+hold misses all start at input ports: ``scan_in`` into the first register of
+a chain, and at TT ``ftie_ready`` into the east unit. Without a driving cell
+the port switches with a zero slew, so these paths are faster there than under
+the project SDC. The hand-off session log gives the worst hold apart for paths
+that registers and banks launch and for paths from input ports; on route-6
+the former were +11.9, +11.1 and +5.5 ps at SS, TT and FF, and the six
+stand-alone SDC sessions, on the same SPEF with the driving cells, read no
+hold miss (at least +5.2 ps). The port hold times in the models come from
+these zero-slew edges, so they are the stricter side for a chip that drives
+the ports through cells.
 
 Constraints
 ~~~~~~~~~~~

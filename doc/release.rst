@@ -55,8 +55,7 @@ Known weaknesses
   stuck at 1, which no port shows. ``make clock-gates`` catches it on RTL and
   netlist.
 * 1,172 hold buffers remain, 599 of them on short register-to-register paths.
-* The hand-off SPEF is the router's extraction, on which a flat timing run
-  reads hold misses of up to 17 ps on scan links that sign-off's extraction
-  does not show; the Liberty models' clock-to-output arcs carry no derate.
+* The Liberty models' clock-to-output arcs carry no derate (about 40 ps
+  against flat timing at SS); the integration notes say how to apply it.
 * Bank timing, power and IR drop rest on the abstract SRAM model and are
   estimates.

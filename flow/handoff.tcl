@@ -21,5 +21,21 @@ read_spef $view.spef
 report_worst_slack -max
 report_worst_slack -min
 
+# HOLD BY LAUNCH
+# The model SDC has no driving cells, so its input ports switch with a zero slew, and hold from
+# them reads tighter here than under the project SDC. The worst hold is given apart for paths
+# that registers and banks launch and for paths from input ports.
+proc worst_hold {label from} {
+  set worst ""
+  foreach path_end [find_timing_paths -path_delay min -from $from -group_path_count 1] {
+    set slack [$path_end slack]
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+  }
+  if {$worst eq ""} { error "no hold path from $label" }
+  puts [format "worst hold slack from %s %.2f" $label [sta::time_sta_ui $worst]]
+}
+worst_hold registers [all_registers -clock_pins]
+worst_hold ports [all_inputs]
+
 # TIMING MODEL
 write_timing_model -library_name $::env(DESIGN)_$::env(HANDOFF_CORNER) -cell_name $::env(DESIGN) $view.lib
