@@ -90,7 +90,7 @@ the former were +11.9, +11.1 and +5.5 ps at SS, TT and FF, and the six
 stand-alone SDC sessions, on the same SPEF with the driving cells, read no
 hold miss (at least +5.2 ps). The port hold times in the models come from
 these zero-slew edges, so they are the stricter side for a chip that drives
-the ports through cells.
+the ports through cells. The release run release-2 gave the same figures.
 
 Constraints
 ~~~~~~~~~~~

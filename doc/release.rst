@@ -38,15 +38,22 @@ signoff-4 the same report on route-6). The latency is 21, 20, 19 and 18 cycles
 by slot in both lanes, on the RTL and on the routed netlist
 (runs/latency-1.rst, and ``make latency`` in signoff-4).
 
-The release commit, a24bec1, adds the run's figures (runs/signoff.csv) and
-records to that commit, and no file that the build reads. ``make signoff
-SIGNOFF_RUN_FLAGS=--release`` from a clean checkout of a24bec1 rebuilt the
-layout and ended in SIGNOFF PASS with the release bars, every figure equal to
-the recorded ones (run release-1). ``make handoff`` ran on the same layout,
-rebuilt in a folder of its own from the same flow, and wrote every view; its
-six SDCs gave the project SDC's port slacks on the hand-off views to within
-0.006 ps (run handoff-2). It has not been run from a clean checkout of the
-release commit.
+The release commit is faa8957. It differs from a24bec1, which recorded
+signoff-4, only in records, notes and a report of the hand-off session that
+changes no view. From one clean checkout of faa8957
+(run release-2):
+
+* ``make signoff SIGNOFF_RUN_FLAGS=--release`` rebuilt the layout, with a DEF
+  byte-identical to the one that run handoff-2 rebuilt, and ended in SIGNOFF PASS with the release bars
+  (29 checks), every figure equal to the recorded ones; all 14 of the project's
+  own steps passed in the same run;
+* ``make handoff`` then wrote every view; its six SDCs gave the project SDC's
+  port slacks on the hand-off views to within 0.006 ps, and the feed points
+  matched the layout;
+* ``make handoff-compare`` gave the model against flat timing at SS.
+
+An earlier release run on a24bec1 (run release-1) passed the sign-off command
+but did not see the last five own steps finish, and ran no hand-off.
 
 Known weaknesses
 ----------------

@@ -23,3 +23,4 @@ g-3,narrowed crossing bounds (64470 cells),final stage (placed design failed the
 route-6,narrowed crossing bounds (64470 cells),ECO on the routed database,73970,13463,64.6,15.3,0.0,5.4,0 (2 edges at adjusted capacity),0,runs/route-6.rst
 signoff-4,narrowed crossing bounds (64470 cells),whole sign-off from a clean checkout (route-6 layout),75025,13510,65.0,17.5,0.0,1.8,0 (2 edges at adjusted capacity),0,runs/signoff-4.rst
 release-1,narrowed crossing bounds (64470 cells),release sign-off from a clean checkout (route-6 layout),75025,13510,65.0,17.5,0.0,1.8,0 (2 edges at adjusted capacity),0,runs/release-1.rst
+release-2,narrowed crossing bounds (64470 cells),release sign-off and hand-off from a clean checkout (route-6 layout),75025,13510,65.0,17.5,0.0,1.8,0 (2 edges at adjusted capacity),0,runs/release-2.rst

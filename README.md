@@ -14,7 +14,8 @@ block with a 1.25 GHz main clock and an APB configuration port.
 
 Figures of the whole sign-off run signoff-4 (runs/signoff-4.rst): `make signoff` from a
 clean checkout of commit b25986b, which rebuilt the layout of run route-6 from
-synthesis to GDS. Figures that depend on the SRAM's typical-only timing view or on the
+synthesis to GDS; the release run release-2 on commit faa8957 measured the same figures
+(runs/release-2.rst). Figures that depend on the SRAM's typical-only timing view or on the
 5 mW per bank estimate are estimates.
 
 | target | limit | measured | run |
@@ -44,12 +45,13 @@ commit b25986b, ended in SIGNOFF PASS (28 checks; frozen, antenna, rebuilt, leve
 faults and record not applicable), and the project's own checks passed in the same run.
 No item is open in signoff/pending.
 
-Release 1.0 is commit a24bec1, which records that run (doc/release.rst). The release
-run of the sign-off command, `make signoff SIGNOFF_RUN_FLAGS=--release` from a clean
-checkout of a24bec1, ended in SIGNOFF PASS (29 checks, `record` among them) with every
-figure equal to the recorded ones (runs/release-1.rst). `make handoff` ran on the same
-layout built in another folder and wrote every view (runs/handoff-2.rst); it has not
-been run from a clean checkout of the release commit.
+Release 1.0 is commit faa8957 (doc/release.rst). From one clean checkout of it,
+`make signoff SIGNOFF_RUN_FLAGS=--release` rebuilt the layout and ended in SIGNOFF PASS
+(29 checks, `record` among them) with every figure equal to the recorded ones and all
+14 steps of the project's own checks passing, and `make handoff` then wrote every view,
+its six stand-alone SDCs giving the project SDC's port slacks (runs/release-2.rst).
+The earlier release run on a24bec1 (runs/release-1.rst) did not see its last five
+steps finish and had no hand-off run.
 
 RTL freeze: the design is frozen at commit 32c9422. Later RTL commits changed
 simulation checks only, and the synthesized netlist stayed byte-identical. The
