@@ -44,9 +44,9 @@ changes no view. From one clean checkout of faa8957
 (run release-2):
 
 * ``make signoff SIGNOFF_RUN_FLAGS=--release`` rebuilt the layout, with a DEF
-  byte-identical to the one that run handoff-2 rebuilt, and ended in SIGNOFF PASS with the release bars
-  (29 checks), every figure equal to the recorded ones; all 14 of the project's
-  own steps passed in the same run;
+  byte-identical to the one that run handoff-2 rebuilt, and ended in SIGNOFF
+  PASS with the release bars (29 checks), every figure equal to the recorded
+  ones; all 14 of the project's own steps passed in the same run;
 * ``make handoff`` then wrote every view; its six SDCs gave the project SDC's
   port slacks on the hand-off views to within 0.006 ps, and the feed points
   matched the layout;
