@@ -50,7 +50,7 @@ EARLY_PREREQUISITE := $(SYNTH_NETLIST)
 endif
 EARLY_DIR := $(JTF_BUILD)/early
 
-EARLY_INPUTS = $(EARLY_INPUT) $(FUNC_SDC) $(SHIFT_SDC) $(SIGNOFF_CONFIG) signoff/jtf.limits.toml design.json \
+EARLY_INPUTS = $(EARLY_INPUT) $(FUNC_SDC) $(SHIFT_SDC) $(SIGNOFF_CONFIG) signoff/jtf_common.toml signoff/jtf.limits.toml design.json \
   $(wildcard signoff/pending)
 
 $(EARLY_DIR)/inputs.sha: $(EARLY_PREREQUISITE) FORCE

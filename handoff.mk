@@ -105,7 +105,7 @@ handoff-compare: $(HANDOFF_DIR)/jtf_ss.lib $(HANDOFF_DIR)/jtf.v
 
 # FEED POINTS
 # The IR-drop analysis takes its sources from the bump plan over the M9 straps of the layout.
-FEED_POINTS = python3 scripts/feed_points.py --def $(HANDOFF_DEF) --toml $(SIGNOFF_CONFIG)
+FEED_POINTS = python3 scripts/feed_points.py --def $(HANDOFF_DEF) --toml signoff/jtf_common.toml
 feed-points:
 	$(FEED_POINTS)
 
