@@ -142,7 +142,8 @@ All registers reset to 0 on the APB reset, except as stated.
 ======= ================ ====== ===============================================
 offset  name             access fields
 ======= ================ ====== ===============================================
-0x000   ``ID``           RO     31:16 ``0x4A54``, 15:8 version 1, 7:0 ``LANES``
+0x000   ``ID``           RO     31:16 ``0x4A54``, 15:8 version (1 in release
+                                1.0, 2 from release 1.1), 7:0 ``LANES``
 0x004   ``CTRL``         RW     0 ``START`` (write 1, reads 0), 1 ``CAPTURE``,
                                 2 ``FILTER``
 0x008   ``STATUS``       RO     0 ``BUSY``, 1 ``ABORTED``, 2 ``MAIN_RESET``
@@ -170,6 +171,10 @@ offset  name             access fields
 0x078   ``RUN_CYCLES``   RO     ``clk`` cycles of the last run, from the
                                 cycle after the start pulse to the done
                                 pulse, saturating
+0x07C   ``SATURATED``    RO     17:0 samples of the last run that were
+                                limited at a lane output and delivered on
+                                ``ftie``, both lanes together (version 2
+                                only; version 1 has no register here)
 ======= ================ ====== ===============================================
 
 Unused bits read 0. The coefficient registers read back bits 23:0 with 31:24
@@ -178,6 +183,33 @@ zero. ``irq`` is ``IRQ_STATUS.DONE & IRQ_ENABLE.DONE``.
 ``STATUS.ABORTED`` is set when the main domain is reset while ``BUSY`` is set,
 and cleared by the next accepted START. ``STATUS.MAIN_RESET`` is the main
 domain's reset state, synchronized into ``pclk``.
+
+Saturation count (version 2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds ``SATURATED`` and reads version 2 in ``ID``; every other
+register, the latency and the throughput are those of version 1. In version 1,
+0x07C is an address not listed: a read returns 0 with ``pslverr``. In version 2
+a read returns the count with ``pslverr`` low, and a write is refused with
+``pslverr`` as for every read-only register.
+
+A lane output sample is limited when its rounded low-pass result lies outside
+-32,768 to 32,767 and the lane delivers 32,767 or -32,768 in its place
+(doc/plan.rst, Output rounding). The count takes every limited sample that the
+east port delivers on ``ftie``, in both lanes and all four slots; warm-up
+samples are dropped at the lane output and are not counted, limited or not. A
+run that filters delivers 131,072 samples, so the count is at most 131,072 and
+needs 18 bits; a capture-only run counts 0.
+
+The count is kept in ``clk`` beside the error counters, cleared by an accepted
+START, and copied into ``pclk`` with ``CORRECTED``, ``UNCORRECTED`` and
+``RUN_CYCLES`` in the cycle in which the done handshake clears ``BUSY``. So:
+
+* while ``BUSY`` is set, ``SATURATED`` holds the previous run's count; the read
+  in the first ``pclk`` cycle after ``BUSY`` reads 0 already gives the new one;
+* a main reset alone during a run (``STATUS.ABORTED``) leaves ``SATURATED``, like
+  ``CORRECTED``, at the last completed run's value;
+* an APB reset returns it to 0.
 
 Error injection
 ~~~~~~~~~~~~~~~

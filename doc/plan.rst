@@ -337,3 +337,31 @@ Full scan, 16 chains, none mixing ``clk`` and ``pclk`` flops. Scan ports stand
 in the RTL with ``scan_out`` tied low and are stitched after global placement.
 Clock gates (``jtf_clock_gate``) take ``scan_en`` as their test enable. In
 ``shift`` mode both clocks run at 10 ns.
+
+Release 1.1: saturation count
+-----------------------------
+
+Release 1.1 counts the samples that the lane output limits (doc/interface.rst,
+Saturation count). It changes no schedule, latency or throughput, and it is made
+as a functional ECO on the routed database of release 1.0 (doc/physical.rst,
+Release 1.1 ECO); the RTL of release 1.0 stays as it is, and the change is the
+patch in ``eco/``.
+
+* ``jtf_lane`` registers ``out_saturated`` beside ``out_sample``, on the lane's
+  gated clock, from the limit compare of the output rounding:
+  ``floor((Y2 + 32) / 64)`` above 32,767 or below -32,768. It carries no reset,
+  as ``out_sample`` carries none; it counts only with the output tag's valid bit,
+  which is reset.
+* The top forms, for each lane, ``out_saturated & valid & ~warmup`` of the lane
+  output, the condition under which the east port delivers a limited sample.
+* ``jtf_seq`` registers those bits (reset like the error pulses) and adds them
+  to an 18-bit ``saturated_total`` while ``filter_active`` is high, as it adds
+  the error pulses; a start clears it, and reset does not.
+* ``jtf_regs`` copies ``saturated_total`` into its 18-bit ``saturated``
+  register when ``run_done`` copies the error counters, resets it with the APB
+  reset, decodes 0x07C as a read-only register and reads version 2 in ``ID``.
+  The copy is a qualified crossing, qualified by the synchronized acknowledge as
+  the error counters are.
+
+The reference model (``model/jtf_model.py`` of the patched copy) returns the
+count of a run with the filtered record.
