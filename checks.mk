@@ -13,7 +13,8 @@ CHECK_STAGE ?= final
 CHECK_DEF ?= $(JTF_BUILD)/$(CHECK_STAGE)/jtf.def
 NETLIST ?= $(CHECK_DIR)/netlist/$(CHECK_STAGE).v
 
-$(CHECK_DEF): $(JTF_BUILD)/$(CHECK_STAGE)/jtf.odb ;
+CHECK_DB ?= $(JTF_BUILD)/$(CHECK_STAGE)/jtf.odb
+$(CHECK_DEF): $(CHECK_DB) ;
 
 $(CHECK_DIR)/netlist/$(CHECK_STAGE).v: $(CHECK_DEF) scripts/netlist_from_def.tcl
 	@mkdir -p $(@D)
@@ -39,6 +40,11 @@ $(CHECK_DIR)/cells/L/%.v: $(CELL_MODEL_DIR)/%.v
 $(CHECK_DIR)/cells/SL/%.v: $(CELL_MODEL_DIR)/%.v
 	@mkdir -p $(@D)
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
+
+# RTL, synthesis and bench of the checked design: the release's unless the ECO's are given.
+CHECK_RTL_FILES ?= $(RTL_FILES)
+CHECK_SYNTH_DIR ?= $(SYNTH_DIR)
+CHECK_SYNTH_NETLIST ?= $(SYNTH_NETLIST)
 
 # SCAN SHIFT
 SCAN_DIR := $(CHECK_DIR)/scan
@@ -71,7 +77,7 @@ endef
 
 xprop: $(NETLIST) $(VT_MODELS)
 	@mkdir -p $(XPROP_DIR)
-	$(call xprop_run,rtl,$(RTL_FILES) $(SEQ_MODEL) $(SRAM_MODEL),)
+	$(call xprop_run,rtl,$(CHECK_RTL_FILES) $(SEQ_MODEL) $(SRAM_MODEL),)
 	$(call xprop_run,netlist,$(CELL_MODELS) $(SRAM_MODEL) $(NETLIST),$(SIM_GATE_OPTIONS))
 
 # TESTBENCH IN THE SIMULATOR
@@ -85,7 +91,7 @@ BENCH_SOURCES := tb/jtf_tb_log_pkg.sv tb/fakeram7_2048x39.sv tb/jtf_tb_model_pkg
 BENCH_TESTS := $(shell python3 -c 'import json; print(" ".join(a.split("=")[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 BENCH_SHOW := ^(BENCH|MISMATCH|ERROR)
 BENCH_PLUSARGS ?=
-RTL_SIM_FILES = $(RTL_FILES) $(SEQ_MODEL)
+RTL_SIM_FILES = $(CHECK_RTL_FILES) $(SEQ_MODEL)
 NETLIST_SIM_FILES = $(CELL_MODELS) $(NETLIST)
 
 define bench_run
@@ -161,11 +167,11 @@ vt-share: $(VT_DESIGN)
 EQUIV_DIR := $(CHECK_DIR)/equiv
 CHECK_CLOCKS = $(shell python3 -c 'import json; print(" ".join(c["port"] for c in json.load(open("design.json"))["clocks"]))')
 
-equiv: $(NETLIST) $(SYNTH_NETLIST)
+equiv: $(NETLIST) $(CHECK_SYNTH_NETLIST)
 	@echo "equivalence of $(NETLIST) with the RTL"
 	@EQUIV_DIR=$(EQUIV_DIR) EQUIV_NETLIST=$(NETLIST) EQUIV_TOP=$(DESIGN) EQUIV_LIBS="$(SLOW_LIBS)" \
 	  EQUIV_CLOCKS="$(CHECK_CLOCKS)" EQUIV_HOLD="scan_en=0" EQUIV_REMOVE_PORTS="scan_out" \
-	  EQUIV_HINTS=$(SYNTH_DIR)/stages $(EQUIV_RUN) $(RTL_FILES)
+	  EQUIV_HINTS=$(CHECK_SYNTH_DIR)/stages $(EQUIV_RUN) $(CHECK_RTL_FILES)
 
 # BUS LENGTHS
 # Routed wire of every bus of the bus plan, by layer, with its longest bit.
@@ -192,12 +198,15 @@ $(TIMING_LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 	@mkdir -p $(@D)
 	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@
 
+# The destinations of the qualified crossings, registers of u_regs.
+EXCEPTION_CROSSING_REGISTERS ?= cfg corrected uncorrected cycles
+
 .PHONY: exceptions ports
 exceptions: $(TIMING_DEF) $(filter $(TIMING_LIB_DIR)/%,$(TIMING_SS_LIBS))
 	@mkdir -p $(TIMING_DIR)
 	@status=0; for sdc in $(EXCEPTION_SDCS); do \
 	  name=$$(basename $$sdc .sdc); \
-	  EXCEPTION_DEF=$(TIMING_DEF) EXCEPTION_SDC=$$sdc EXCEPTION_LIBS="$(TIMING_SS_LIBS)" \
+	  EXCEPTION_DEF=$(TIMING_DEF) EXCEPTION_SDC=$$sdc EXCEPTION_CROSSING_REGISTERS="$(EXCEPTION_CROSSING_REGISTERS)" EXCEPTION_LIBS="$(TIMING_SS_LIBS)" \
 	    EXCEPTION_REPORT=$(TIMING_DIR)/$$name.exceptions.rpt \
 	    $(OPENROAD) -exit -no_splash scripts/exception_report.tcl > $(TIMING_DIR)/$$name.exceptions.log 2>&1 || status=1; \
 	  sed -n '/^exceptions of /,$$p' $(TIMING_DIR)/$$name.exceptions.log; \

@@ -1,8 +1,12 @@
 # HAND-OFF VIEWS
+# The views of the release's final stage; make handoff writes those of the ECO layout as well,
+# from its own final stage into its own folder.
+HANDOFF_STAGE := $(JTF_BUILD)/final
 HANDOFF_DIR := $(JTF_BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
-HANDOFF_INPUT := $(JTF_BUILD)/final/jtf.odb
-HANDOFF_DEF := $(JTF_BUILD)/final/jtf.def
+HANDOFF_INPUT := $(HANDOFF_STAGE)/jtf.odb
+HANDOFF_DEF := $(HANDOFF_STAGE)/jtf.def
+HANDOFF_ECO ?= 1
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
 STA ?= sta
@@ -13,7 +17,7 @@ HANDOFF_LIBS_ss = $(SLOW_LIBS)
 HANDOFF_LIBS_tt = $(foreach vt,LVT RVT SLVT,$(subst _SS_,_TT_,$(call slow_libs,$(vt)))) $(HANDOFF_SRAM_LIB)
 HANDOFF_LIBS_ff = $(FAST_LIBS) $(HANDOFF_SRAM_LIB)
 
-HANDOFF_FILES = $(HANDOFF_INPUT) $(HANDOFF_DEF) $(JTF_BUILD)/final/jtf.gds $(JTF_BUILD)/final/jtf.v \
+HANDOFF_FILES = $(HANDOFF_INPUT) $(HANDOFF_DEF) $(HANDOFF_STAGE)/jtf.gds $(HANDOFF_STAGE)/jtf.v \
   $(addprefix constraints/jtf_,$(addsuffix .sdc,$(HANDOFF_MODES))) $(wildcard flow/handoff*.tcl) handoff.mk
 HANDOFF_VARS = DESIGN EXTRACTION_RULES $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner))
 HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),jtf_$(mode)_$(corner)))
@@ -24,6 +28,10 @@ HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/jtf,.gds .lef .v) \
 .PHONY: handoff handoff-compare feed-points feed-points-check
 handoff: $(HANDOFF_VIEWS) $(foreach sdc,$(HANDOFF_SDCS),$(HANDOFF_WORK)/$(sdc).checked) feed-points-check
 	@ls -l $(HANDOFF_VIEWS)
+ifeq ($(HANDOFF_ECO),1)
+	$(MAKE) --no-print-directory handoff HANDOFF_ECO=0 HANDOFF_STAGE=build/jtf_eco/eco_final \
+	  HANDOFF_DIR=build/jtf_eco/handoff
+endif
 
 $(HANDOFF_DIR)/inputs.sha: $(HANDOFF_INPUT) FORCE
 	@mkdir -p $(HANDOFF_WORK)
@@ -33,10 +41,10 @@ $(HANDOFF_DIR)/inputs.sha: $(HANDOFF_INPUT) FORCE
 
 # COPIES
 $(HANDOFF_DIR)/jtf.gds: $(HANDOFF_DIR)/inputs.sha
-	cp $(JTF_BUILD)/final/jtf.gds $@
+	cp $(HANDOFF_STAGE)/jtf.gds $@
 
 $(HANDOFF_DIR)/jtf.v: $(HANDOFF_DIR)/inputs.sha
-	cp $(JTF_BUILD)/final/jtf.v $@
+	cp $(HANDOFF_STAGE)/jtf.v $@
 
 # ABSTRACT
 $(HANDOFF_DIR)/jtf.lef: $(HANDOFF_DIR)/inputs.sha

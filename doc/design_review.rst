@@ -5,8 +5,10 @@ The plan was reviewed before design work by reviewers who had no part in it
 and worked from the requirements and the plan alone. Each finding below comes
 with a concrete failing case. A second reading of the plan against the
 requirements gave the cases S1 to S4. After those fixes the specification
-was reviewed again in the same way, which gave V1 to V7. The plan was changed
-for every finding, and the last column names the test or run that covers it.
+was reviewed again in the same way, which gave V1 to V7. The plan of release
+1.1, the saturation count made as an ECO, was reviewed against the released
+design's documents, which gave E1 to E4. The plan was changed for every
+finding, and the last column names the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -147,4 +149,23 @@ for every finding, and the last column names the test or run that covers it.
      - minor
      - The design supports 2 only; other values need their own plan and review.
      - none: the block is built at 2
-
+   * - E1
+     - ``prdata`` and ``pslverr`` are combinational from the APB decode. A patch of the new and changed registers' cones alone keeps the release decode: 0x07C reads 0 with ``pslverr``, ``ID`` reads version 1, the new count has no load and is swept away, and equivalence fails on both outputs.
+     - serious
+     - The patch is every register and output port whose cone differs in function from the release synthesis, copied up to the port buffers; the old gates left without load are removed.
+     - ECO sign-off: ``equiv`` of the ECO netlist with the patched synthesis, and ``gatesim`` of every bench run on the ECO's routed netlist, ``saturation`` among them (reads of ``SATURATED`` and ``ID``); ``make eco-checks`` (equivalence, latency on the netlist)
+   * - E2
+     - ``[frozen]`` placement fails on every release gate of the old read decode that the sweep removes, since the exceptions named only added cells, which are not start cells.
+     - serious
+     - The exceptions name each removed or resized start cell, written from the stages' change lists, with a reason; a goal bounds the cells removed.
+     - ECO sign-off: ``frozen`` and ``goals``; ``make eco-except``
+   * - E3
+     - The ECO had no timing repair while release hold margins are +2.8 ps at FF. A lane flag stitched to an ungated neighbour on another branch misses hold, and 18 counter flops on one leaf delay its other sinks.
+     - serious
+     - Setup and hold repair as in the release's ECO stage, only new cells changing; each new flop on a leaf of its own clock or gate, at most two on a leaf, and stitched between two flops of that leaf; a bound on hold buffers.
+     - ECO sign-off: ``slack`` (setup and hold at SS, TT and FF in both modes); ``make eco-checks`` (scan shift on the ECO netlist, hold buffers)
+   * - E4
+     - An ECO configuration cannot include the release's, so its crossings, port budgets, power sources and scan entries would be missing, and the count's crossing into ``pclk`` would not be listed.
+     - serious
+     - Release and ECO configurations include one common file whose merged effect on ``jtf`` is unchanged; the ECO adds the count's qualified crossing.
+     - ECO sign-off: ``crossings``, ``lock`` and ``constrained``

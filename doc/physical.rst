@@ -441,3 +441,47 @@ range for all signals and one for clocks. The layers in the table are
 therefore those measured on the routed layout by ``make bus-lengths``, which
 gives each bus's wire length by layer and its longest bit. Setup was met with
 the router's choice (run route-3, runs/busplan-1.rst).
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 is made as a functional ECO on the routed database of release 1.0,
+so that the blocks around Spiraea-JTF keep its pins, outline and placement. The
+release's RTL and scripts are kept as they are, and ``make`` still rebuilds the
+release database; the ECO stages start from it (``eco.mk``, ``flow/eco_*.tcl``).
+Release 1.0 holds no spare cells, so every layer changes: this is an all-layer
+ECO, and a metal-only change is not possible on that layout.
+
+* The patched RTL (``eco/rtl.patch``) is synthesized as the release is. No
+  synthesis run keeps its structure under a change: 8,575 of the 19,910 register,
+  clock gate, macro and output endpoints come out in another structure. The patch
+  is therefore found by function. ``scripts/eco_cones.py`` simulates both
+  netlists on 65,536 random patterns, with every register output and input port
+  taking the same values in both, and takes every endpoint whose values differ
+  or which is new. That gives the 40 new registers and ``prdata[17:0]`` and
+  ``pslverr``, whose read decode is combinational. The final equivalence check of
+  the ECO netlist against the patched synthesis proves what the random patterns
+  only suggest.
+* The patch stage (``flow/eco_patch.tcl``) copies the patched synthesis's cone of
+  each of those endpoints into the database, from the release's register outputs
+  and input port buffers up to the register inputs and the output port buffers.
+  An inverting port buffer gets a new inverter beside it. The release gates of
+  the old cones that are left without load are removed with their nets.
+* Fillers and decaps leave for the placement and return in the final stage,
+  each under its own name and in its own place unless a new cell covers it. The
+  sign-off's placement check does not count fillers or decaps as start cells:
+  the ones that new cells cover are neither put back nor reported.
+* New cells start at the centre of their placed neighbours and are legalized
+  with every release cell locked. Each new register takes the scan twin of its
+  flop and joins a leaf net of its own clock or clock gate: the leaf whose sinks
+  lie nearest its data, with at most two new registers on one leaf. It is
+  stitched into a chain between two registers of that leaf, so the 16 chains
+  keep their clocks and their ends.
+* The repair stage (``flow/eco_repair.tcl``) repairs slew, setup and hold on the
+  extracted layout as the release's ECO stage does, with the release cells
+  locked, so that only the patch's cells and what repair adds are sized or moved.
+  The nets of every new or changed cell and every net whose pins changed are
+  routed again from an incremental global route.
+* ``signoff/jtf_eco.frozen.toml`` names each release cell that the stages remove
+  or resize, written by ``scripts/eco_except.py`` from the stages' change lists,
+  and ``make eco-except`` checks it against the lists of each rebuild.

@@ -24,9 +24,9 @@ set allowed {
 set functional_classes {D {D crossing} {gate ENA} macro}
 
 # The first stages of the two-flop synchronizers, and the destinations of the qualified
-# crossings in the sign-off configuration.
+# crossings in the sign-off configuration (registers of u_regs).
 set first_stage_pattern {\.first_stage(\[\d+\])?\$}
-set crossing_register_pattern {^u_regs\.(cfg|corrected|uncorrected|cycles)\[}
+set crossing_register_pattern "^u_regs\\.([join $::env(EXCEPTION_CROSSING_REGISTERS) |])\\\["
 
 # EXCEPTIONS AS READ
 # Each path exception is recorded with its file and line as the mode's SDC is read. An
