@@ -111,7 +111,7 @@ eco-final: $(ECO_BUILD)/eco_final/jtf.odb
 # OWN CHECKS ON THE ECO LAYOUT
 # The release's checks, each in its own make call, on the ECO's routed netlist, its patched RTL,
 # bench and synthesis. ECO_CHECKS lists them; every one runs, and the last line counts them.
-ECO_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["bench"]["files"]))')
+ECO_BENCH_FILES = $(addprefix $(ECO_SRC)/,$(BENCH_SOURCES))
 ECO_BENCH_TESTS = $(shell python3 -c 'import json; print(" ".join(a.split("=")[1] for a in json.load(open("eco/design.json"))["bench"]["plusargs"]))')
 ECO_CHECKS ?= check-routed-eco eco-except eco-hold-buffers scan-check xprop vt-share equiv latency clock-gates \
   random-start exceptions ports hold-buffers
@@ -120,7 +120,8 @@ ECO_CHECK_ARGS = CHECK_DIR=$(ECO_BUILD)/checks CHECK_DEF=$(ECO_BUILD)/eco_final/
   BENCH_TESTS="$(ECO_BENCH_TESTS)" CHECK_SYNTH_DIR=$(ECO_SYNTH_DIR) CHECK_SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) \
   TIMING_DEF=$(ECO_BUILD)/eco_final/jtf.def TIMING_SPEF=$(ECO_BUILD)/eco_repair/jtf.spef \
   HOLD_DEF=$(ECO_BUILD)/eco_final/jtf.def BUS_DEF=$(ECO_BUILD)/eco_final/jtf.def \
-  EXCEPTION_CROSSING_REGISTERS="cfg corrected uncorrected cycles saturated"
+  EXCEPTION_CROSSING_REGISTERS="cfg corrected uncorrected cycles saturated" \
+  RANDOM_START_TESTS="main_reset apb_reset workload saturation"
 
 .PHONY: eco-checks check-routed-eco
 eco-checks: $(ECO_BUILD)/eco_final/jtf.odb
@@ -173,3 +174,10 @@ model-test-eco: $(ECO_SRC)/patched
 
 eco-checks-ci:
 	$(MAKE) --no-print-directory eco-checks ECO_CHECKS="$(ECO_CI_CHECKS)"
+
+# PICTURE
+# The ECO's added cells over the placed design: doc/jtf_eco_cells.png.
+.PHONY: eco-picture
+eco-picture: $(ECO_BUILD)/eco_final/jtf.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_BUILD)/eco_final/jtf.def ECO_PICTURE=$(CURDIR)/doc/jtf_eco_cells.png \
+	  PICTURE_RESOLUTION=0.8 $(OPENROAD) -exit -no_splash flow/eco_picture.tcl > $(ECO_BUILD)/eco_final/picture.log 2>&1

@@ -198,8 +198,11 @@ A lane output sample is limited when its rounded low-pass result lies outside
 (doc/plan.rst, Output rounding). The count takes every limited sample that the
 east port delivers on ``ftie``, in both lanes and all four slots; warm-up
 samples are dropped at the lane output and are not counted, limited or not. A
-run that filters delivers 131,072 samples, so the count is at most 131,072 and
-needs 18 bits; a capture-only run counts 0.
+run that filters delivers 131,072 samples, and the register has 18 bits; a
+capture-only run counts 0. The first sample that segment 0 delivers is always 0,
+because its warm-up (or, with ``W`` = 0, the high-pass state's load) repeats
+sample 0 and the high-pass has an exact zero at DC. The count therefore reaches
+at most 131,071, and bit 17 stays 0 on every record.
 
 The count is kept in ``clk`` beside the error counters, cleared by an accepted
 START, and copied into ``pclk`` with ``CORRECTED``, ``UNCORRECTED`` and

@@ -66,3 +66,47 @@ Known weaknesses
   against flat timing at SS); the integration notes say how to apply it.
 * Bank timing, power and IR drop rest on the abstract SRAM model and are
   estimates.
+
+Release 1.1
+===========
+
+Release 1.1 adds the saturation count: ``SATURATED`` at 0x07C and version 2 in
+``ID`` (doc/interface.rst, Saturation count). It is a functional ECO on the
+routed database of release 1.0, which stays buildable as it is: the release's
+RTL, bench, model and scripts are unchanged, and ``make`` rebuilds its
+database. Release 1.1 holds:
+
+* the patches in ``eco/`` (RTL, reference model, bench and cases) and the ECO's
+  design description, which ``make eco-src`` applies to a copy in the build
+  folder,
+* the ECO stages (``eco.mk``, ``flow/eco_patch.tcl``, ``flow/eco_repair.tcl``,
+  ``flow/eco_final.tcl``) and ``scripts/eco_cones.py``, which finds the patch,
+* the ECO's sign-off configuration ``signoff/jtf_eco.toml``, which shares the
+  release's entries through ``signoff/jtf_common.toml`` and names the removed
+  start cells in ``signoff/jtf_eco.frozen.toml``,
+* the hand-off views of the ECO layout, which ``make handoff`` writes to
+  ``build/jtf_eco/handoff``.
+
+Sign-off
+--------
+
+The ECO's whole sign-off run eco-signoff-1 (runs/eco-1.rst) ended in::
+
+   SIGNOFF PASS jtf_eco: 29 passed; not applicable: antenna, rebuilt, levels,
+   faults, record
+
+with pins, pin order, outline and placement frozen against release 1.0 (499
+cells added, 197 removed and listed, none moved or resized), setup +17.0 ps at
+SS, hold +1.7 ps at FF, IR drop 0.64%, the latency 21, 20, 19 and 18 cycles
+by slot, and every own check of ``make eco-checks`` passing on the ECO netlist.
+
+Known weaknesses
+----------------
+
+* The patch is found by random simulation of the two syntheses; only the
+  equivalence check of the ECO netlist proves it complete.
+* The hold margin at FF is 1.1 ps thinner than release 1.0's (+1.7 ps), because
+  the input delays follow the clock's mean arrival over all registers.
+* No drawn mutant of sign-off's draw lands in the new logic but one; hand-made
+  faults in a scratch copy (runs/eco-1.rst gives where) each failed the bench.
+* The release 1.0 survivor stays: a station clock gate's enable stuck at 1.

@@ -15,3 +15,19 @@ jtf,setup_slack_ns,0.017487
 jtf,synth_cells,64438
 jtf,timed_endpoints,90943
 jtf,wire_length_um,731399
+jtf_eco,bench_cycles,92402
+jtf_eco,bench_filter_rate,1997
+jtf_eco,bench_latency_cycles,21
+jtf_eco,cell_area_um2,13546.8
+jtf_eco,core_area_um2,188495
+jtf_eco,die_area_um2,192265
+jtf_eco,excepted_endpoints,37518
+jtf_eco,exceptions,15
+jtf_eco,hold_slack_ns,0.001661
+jtf_eco,max_delays_ns,6.8
+jtf_eco,period_ns,0.8
+jtf_eco,power_mw,237.934
+jtf_eco,setup_slack_ns,0.016966
+jtf_eco,synth_cells,64472
+jtf_eco,timed_endpoints,91143
+jtf_eco,wire_length_um,742185

@@ -38,6 +38,42 @@ synthesis to GDS; the release run release-2 on commit faa8957 measured the same 
 | DRC and LVS | no error class beyond a stock block's | pass | signoff-4 |
 | full scan and clock gating | throughout | every flop on a chain, 81 clock gates | `make scan-check`, synthesis |
 
+## Release 1.1: saturation count
+
+Release 1.1 adds the `SATURATED` register (0x07C) and reads version 2 in `ID`
+(doc/interface.rst, Saturation count). It is made as a functional ECO on the routed
+database of release 1.0: the release's RTL and scripts stay as they are, the RTL, bench
+and model change is the patch in `eco/`, and the ECO stages in `eco.mk` move the change
+into the release's final database (doc/physical.rst, Release 1.1 ECO). Figures of the
+ECO's whole sign-off run eco-signoff-1 (runs/eco-1.rst), on the ECO stages of commit
+11bec52:
+
+| target | limit | measured | run |
+|---|---|---|---|
+| setup at SS, both modes | slack >= 0 | +17.0 ps (release 1.0: +17.5 ps) | eco-signoff-1 |
+| hold at SS, TT and FF, both modes | slack >= 0 | +4.1, +2.1 and +1.7 ps | eco-signoff-1 |
+| port budgets | as release 1.0 | met | eco-signoff-1, `make eco-checks` |
+| latency | at most 22 cycles | 21, 20, 19, 18 by slot in both lanes, on RTL and on the ECO's routed netlist | `make eco-checks` |
+| filter rate | at least 1,980 per 1,000 cycles | 1,997 | bench workload run |
+| static IR drop | within 3% | 0.64% (4.5 mV) at 237.9 mW (estimate) | eco-signoff-1 |
+| DRC and LVS | as release 1.0 | pass | eco-signoff-1 |
+| SLVT share | at most 35% | 8.1% | `make eco-checks` |
+| equivalence with the patched RTL's synthesis | proved | pass | eco-signoff-1, `make eco-checks` |
+| scan shift and four-state runs | 16 chains; no unknown control output | pass (17,838 flops) | `make eco-checks` |
+| frozen pins, pin order, outline and placement | unchanged but for listed cells | pass: 499 cells added, 197 removed (listed), 0 resized or moved, 1,342 nets routed again | eco-signoff-1 `frozen`, goals |
+| hold buffers added by the ECO | at most 20 | 0 | `make eco-checks` |
+| bench, coverage, mutants on the patched copy | 90% lines and branches; 26 of 30, 14 of 20 | 12 runs pass; 99.5% and 99.4%; 29 of 30, 20 of 20 | eco-signoff-1 |
+
+The ECO's sign-off `jtf_eco` ended in SIGNOFF PASS (29 checks; antenna, rebuilt, levels,
+faults and record not applicable, record because that run wrote its figures first), and
+every step of `make eco-checks` passed on the same layout.
+
+![cells added by the ECO](doc/jtf_eco_cells.png)
+
+The cells that the ECO added, over the placed design (`make eco-picture`): the read
+decode beside the register file and up the channel to the APB pins, the counter beside
+the sequencer, and the two lane flags.
+
 ## Status
 
 Signed off. The whole sign-off run signoff-4, `make signoff` from a clean checkout of
@@ -66,6 +102,13 @@ cover only paths between the clocks' registers (73,124 excepted endpoints to
 plan is held to the layout and measured (runs/busplan-1.rst), the latency table is
 printed on RTL and netlist (runs/latency-1.rst), and the hand-off SDCs stand alone
 (runs/handoff-1.rst).
+
+Release 1.1 is signed off on its own configuration (run eco-signoff-1, SIGNOFF PASS
+for `jtf_eco`); its release run from a clean checkout, `make signoff` with the release
+bars for both configurations and `make handoff` for both layouts, is recorded in
+doc/release.rst once made. The count of `SATURATED` never reaches 131,072 on any
+record, so its bit 17 stays 0 (doc/interface.rst); the register keeps the 18 bits that
+the interface specifies.
 
 Open items, when there are any, stand in signoff/pending. The design is one
 flat level, so flat timing across a hierarchy does not apply.
@@ -99,7 +142,14 @@ gates, exception accounting). `make signoff` rebuilds every stage from a clean c
 to GDS, runs the whole sign-off and those checks, and writes the port, hold buffer and
 bus length reports. `make handoff` writes the views for chip integration (GDS, abstract
 LEF, Liberty and SPEF for each corner, netlist, and a stand-alone SDC for each mode and
-corner) to build/jtf/handoff/.
+corner) to build/jtf/handoff/, and those of the release 1.1 ECO layout to
+build/jtf_eco/handoff/.
+
+The release 1.1 ECO runs in CI too: the patched model's tests, the sign-off command's
+function checks on the patched copy (`make eco-function`), the three ECO stages on the
+database that CI has just built, and the own checks of `make eco-checks-ci` on the ECO
+netlist. `make signoff` adds the ECO's whole sign-off (`make eco-signoff-run`) and every
+own check of `make eco-checks`, port timing and random starts among them.
 
 The project needs the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), Verilator,
 Yosys, OpenROAD, KLayout, Python 3 with NumPy and pytest, and the sign-off command
@@ -116,6 +166,7 @@ the step each one runs are listed in [tools/README.rst](tools/README.rst).
 | [doc/physical.rst](doc/physical.rst) | floorplan, pin order, power grid, clock plan, hold and bus plan |
 | [doc/integration.rst](doc/integration.rst) | integration notes: views, outline, supplies, clocks and resets, scan, budgets |
 | [doc/design_review.rst](doc/design_review.rst) | review findings, fixes and the tests that cover them |
-| [doc/release.rst](doc/release.rst) | what release 1.0 holds and how it was signed off |
+| [doc/release.rst](doc/release.rst) | what releases 1.0 and 1.1 hold and how they were signed off |
+| [eco/](eco/) | the release 1.1 patches of RTL, model and bench, and the ECO's design description |
 | [runs/](runs/) | table of layout runs and a record of each run that decided something |
 | [signoff/](signoff/) | sign-off configuration, the specification's limits and the open items |
