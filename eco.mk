@@ -58,15 +58,16 @@ eco-function: $(ECO_SRC)/patched
 # synthesis gives them.
 ECO_CONES_DIR := $(ECO_BUILD)/cones
 ECO_PATCH := $(ECO_CONES_DIR)/patch.tcl
+ECO_PATTERNS := 65536
 ECO_CONES_INPUTS = $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) scripts/eco_cones.py $(CELL_LEFS) $(SRAM_LEF) $(SLOW_LIBS)
 
 $(ECO_CONES_DIR)/inputs.sha: $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) FORCE
-	$(call stamp,$(ECO_CONES_INPUTS),)
+	$(call stamp,$(ECO_CONES_INPUTS),$(ECO_PATTERNS))
 
 $(ECO_PATCH): $(ECO_CONES_DIR)/inputs.sha
 	python3 scripts/eco_cones.py --release $(SYNTH_NETLIST) --patched $(ECO_SYNTH_NETLIST) \
 	  --lef $(CELL_LEFS) $(SRAM_LEF) --liberty $(filter-out %/$(SRAM_MASTER).lib,$(SLOW_LIBS)) \
-	  --patch $(ECO_CONES_DIR)/patch.json --report $(ECO_CONES_DIR)/cones.rpt
+	  --patterns $(ECO_PATTERNS) --patch $(ECO_CONES_DIR)/patch.json --report $(ECO_CONES_DIR)/cones.rpt
 
 .PHONY: eco-cones
 eco-cones: $(ECO_PATCH)
@@ -90,6 +91,7 @@ $(ECO_BUILD)/$(1)/jtf.odb: $(ECO_BUILD)/$(1)/inputs.sha
 endef
 
 $(eval $(call eco_stage,eco_patch,$(JTF_BUILD)/final/jtf.odb,$(JTF_BUILD)/final/jtf.def $(ECO_PATCH) flow/scan_common.tcl,))
+$(ECO_BUILD)/eco_patch/inputs.sha: $(ECO_PATCH)
 
 # A script of one's own on a stage's database, with the flow's settings:
 # make pnr-session SCRIPT=path SESSION_DB=build/.../jtf.odb

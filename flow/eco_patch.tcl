@@ -330,6 +330,17 @@ foreach inst $new_cells {
   dict set new_cell_set $inst 1
 }
 
+# A flop of the leaf whose scan input comes from another flop of the leaf, or nothing.
+proc chain_link {sinks} {
+  foreach next_flop $sinks {
+    set source [data_source [[$next_flop findITerm SI] getNet]]
+    if {[lindex $source 0] eq "inst" && [lsearch -exact $sinks [lindex $source 1]] >= 0} {
+      return $next_flop
+    }
+  }
+  return ""
+}
+
 set leaves_of {}
 set use_of_leaf {}
 foreach entry $new_registers {
@@ -356,13 +367,18 @@ foreach entry $new_registers {
     }
     lassign [centre $sinks] sx sy
     set distance [expr {abs($sx - $x) + abs($sy - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
+    if {$best ne "" && $distance >= $best_distance} {
+      continue
+    }
+    set next_flop [chain_link $sinks]
+    if {$next_flop ne ""} {
       set best $leaf
       set best_distance $distance
+      set link $next_flop
     }
   }
   if {$best eq ""} {
-    error "no clock leaf left for [$inst getName]"
+    error "no clock leaf with a chain link between two of its flops left for [$inst getName]"
   }
   lassign $best net sinks
   dict incr use_of_leaf $net
@@ -370,18 +386,6 @@ foreach entry $new_registers {
 
   # SCAN LINK
   # The flop goes into a chain between two flops of its leaf: previous -> flop -> next.
-  set link ""
-  foreach next_flop $sinks {
-    set si_net [[$next_flop findITerm SI] getNet]
-    set source [data_source $si_net]
-    if {[lindex $source 0] eq "inst" && [lsearch -exact $sinks [lindex $source 1]] >= 0} {
-      set link $next_flop
-      break
-    }
-  }
-  if {$link eq ""} {
-    error "no chain link between two flops of [$net getName] for [$inst getName]"
-  }
   set si_net [[$link findITerm SI] getNet]
   [$inst findITerm SE] connect [[$link findITerm SE] getNet]
   [$inst findITerm SI] connect $si_net

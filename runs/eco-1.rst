@@ -31,8 +31,13 @@ takes the endpoints whose values differ or which are new::
 
 The 19 rewired endpoints are ``prdata[17:0]`` and ``pslverr`` (E1). The
 equivalence of the ECO netlist with the patched synthesis (sign-off ``equiv``
-and ``make equiv`` of ``make eco-checks``) proves the result; a changed
-endpoint that the random patterns had missed would fail there.
+and ``make equiv`` of ``make eco-checks``) proves the result. A trial in a
+scratch build folder with 8 patterns (``ECO_PATTERNS=8``) missed both outputs
+(40 endpoints, 0 rewired), the ECO stages ran through, and the equivalence of
+that netlist failed::
+
+   Verdict: NOT-EQUIVALENT (exit 1)
+   === eco equiv FAILED after 65 s
 
 Stages
 ------
