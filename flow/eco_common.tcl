@@ -51,10 +51,30 @@ proc unroute_touched {cells_before nets_before} {
   return [dict keys $touched]
 }
 
-proc route_touched {touched report} {
+# ROUTING AND VIEWS
+# The touched nets are routed again from the incremental global route, and the stage writes its
+# database, DEF and extraction, and reports the slack on the extraction.
+proc route_and_write {cells_before nets_before} {
+  set stage_dir $::env(STAGE_DIR)
+  set touched [unroute_touched $cells_before $nets_before]
+  puts "nets routed again: [llength $touched]"
+  set report [open $stage_dir/rerouted.txt w]
+  puts $report [join [lsort $touched] \n]
+  close $report
   global_route -end_incremental
   if {[llength $touched] > 0} {
-    detailed_route -output_drc $report \
+    detailed_route -output_drc $stage_dir/route_drc.rpt \
       -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
   }
+  global_connect
+
+  write_db $stage_dir/jtf.odb
+  write_def $stage_dir/jtf.def
+  extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
+  write_spef $stage_dir/jtf.spef
+  read_spef $stage_dir/jtf.spef
+  report_tns
+  report_wns
+  report_worst_slack -max
+  report_worst_slack -min
 }

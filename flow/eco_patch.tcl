@@ -427,20 +427,4 @@ close $log
 puts "cells added: [llength $new_cells], registers added: [llength $new_registers], removed: $swept"
 
 # ROUTING
-set touched [unroute_touched $cells_before $nets_before]
-puts "nets routed again: [llength $touched]"
-set report [open $stage_dir/rerouted.txt w]
-puts $report [join [lsort $touched] \n]
-close $report
-route_touched $touched $stage_dir/route_drc.rpt
-global_connect
-
-write_db $stage_dir/jtf.odb
-write_def $stage_dir/jtf.def
-extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
-write_spef $stage_dir/jtf.spef
-read_spef $stage_dir/jtf.spef
-report_tns
-report_wns
-report_worst_slack -max
-report_worst_slack -min
+route_and_write $cells_before $nets_before
