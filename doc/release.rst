@@ -100,6 +100,19 @@ cells added, 197 removed and listed, none moved or resized), setup +17.0 ps at
 SS, hold +1.7 ps at FF, IR drop 0.64%, the latency 21, 20, 19 and 18 cycles
 by slot, and every own check of ``make eco-checks`` passing on the ECO netlist.
 
+The release commit is d115fa6. From one clean checkout of it (run release-3):
+
+* ``make signoff SIGNOFF_RUN_FLAGS=--release`` rebuilt the release 1.0 layout
+  and the ECO layout, each byte-identical to the DEF of its recorded run, and
+  ended in SIGNOFF PASS for ``jtf`` (29 checks) and for ``jtf_eco`` (30 checks,
+  ``frozen``, ``goals`` and ``record`` among them) with the release bars and
+  nothing open; all 17 of the project's own steps passed, the 13 on the ECO
+  layout among them;
+* ``make handoff`` then wrote the views of both layouts.
+
+CI on another clean clone of d115fa6, with an empty HOME, passed all 19 steps
+in 2,067 s.
+
 Known weaknesses
 ----------------
 

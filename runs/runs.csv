@@ -26,3 +26,4 @@ release-1,narrowed crossing bounds (64470 cells),release sign-off from a clean c
 release-2,narrowed crossing bounds (64470 cells),release sign-off and hand-off from a clean checkout (route-6 layout),75025,13510,65.0,17.5,0.0,1.8,0 (2 edges at adjusted capacity),0,runs/release-2.rst
 eco-1,patched copy of release 1.1 (64504 cells),ECO stages on the route-6 database,75327,13547,65.1,15.3,0.0,5.4,not read,0,runs/eco-1.rst
 eco-signoff-1,patched copy of release 1.1 (64504 cells),ECO sign-off (jtf_eco) on the eco-1 layout,75327,13547,65.1,17.0,0.0,1.7,not read,0,runs/eco-1.rst
+release-3,patched copy of release 1.1 (64504 cells),release sign-off of jtf and jtf_eco and hand-off from a clean checkout (eco-1 layout),75327,13547,65.1,17.0,0.0,1.7,not read,0,runs/release-3.rst

@@ -46,7 +46,8 @@ database of release 1.0: the release's RTL and scripts stay as they are, the RTL
 and model change is the patch in `eco/`, and the ECO stages in `eco.mk` move the change
 into the release's final database (doc/physical.rst, Release 1.1 ECO). Figures of the
 ECO's whole sign-off run eco-signoff-1 (runs/eco-1.rst), on the ECO stages of commit
-11bec52:
+11bec52; the release run release-3 on commit d115fa6 rebuilt the same layout and
+measured the same figures (runs/release-3.rst):
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -103,12 +104,16 @@ plan is held to the layout and measured (runs/busplan-1.rst), the latency table 
 printed on RTL and netlist (runs/latency-1.rst), and the hand-off SDCs stand alone
 (runs/handoff-1.rst).
 
-Release 1.1 is signed off on its own configuration (run eco-signoff-1, SIGNOFF PASS
-for `jtf_eco`); its release run from a clean checkout, `make signoff` with the release
-bars for both configurations and `make handoff` for both layouts, is recorded in
-doc/release.rst once made. The count of `SATURATED` never reaches 131,072 on any
-record, so its bit 17 stays 0 (doc/interface.rst); the register keeps the 18 bits that
-the interface specifies.
+Release 1.1 is commit d115fa6 (doc/release.rst). From one clean checkout of it,
+`make signoff SIGNOFF_RUN_FLAGS=--release` rebuilt the release 1.0 layout and the ECO
+layout, each byte-identical to the DEF that its recorded run judged, and ended with
+SIGNOFF PASS for both configurations with the release bars (`jtf`: 29 checks, `jtf_eco`:
+30, `record` in each), every figure equal to the recorded ones, and all 17 steps of the
+project's own checks passing on both layouts; `make handoff` then wrote the views of
+both (runs/release-3.rst). CI on another clean clone of d115fa6 with an empty HOME
+passed all 19 steps in 34 minutes. The count of `SATURATED` never reaches 131,072 on
+any record, so its bit 17 stays 0 (doc/interface.rst); the register keeps the 18 bits
+that the interface specifies.
 
 Open items, when there are any, stand in signoff/pending. The design is one
 flat level, so flat timing across a hierarchy does not apply.
@@ -126,6 +131,14 @@ Known weaknesses:
 * The equivalence proof of `make equiv` leaves registers free and holds
   `scan_en` at 0; scan mode is covered by `make scan-check`.
 * The SRAM model is abstract: bank timing, power and IR drop are estimates.
+* Release 1.1: the ECO's patch is found by random simulation of the two syntheses, and
+  only the equivalence check of the ECO netlist proves it complete (with too few
+  patterns it missed `prdata` and `pslverr`, and that check failed: runs/eco-1.rst).
+* Release 1.1: hold at FF is +1.7 ps, 1.1 ps less than release 1.0, because the input
+  delays follow the clock's mean arrival over all registers, which the 40 new registers
+  move.
+* Release 1.1: only one mutant of sign-off's draw lands in the new logic; the bench's
+  checks of the count were each seen to fail on a hand-made faulty copy instead.
 
 ## Building and testing
 
