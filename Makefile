@@ -73,7 +73,7 @@ function:
 
 # CONTINUOUS INTEGRATION
 CI_STEPS ?= model-test function random-start synth place check-floorplan early final check-routed scan-check xprop \
-  vt-share equiv latency clock-gates exceptions model-test-eco eco-function eco-checks-ci
+  vt-share equiv latency clock-gates exceptions
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
 
@@ -97,7 +97,7 @@ SIGNOFF_DIR := $(JTF_BUILD)/signoff-full
 .PHONY: signoff signoff-run
 signoff:
 	scripts/ci_steps.sh final check-routed signoff-run scan-check xprop vt-share equiv latency clock-gates \
-	  random-start exceptions ports hold-buffers bus-lengths eco-final eco-signoff-run eco-checks
+	  random-start exceptions ports hold-buffers bus-lengths
 
 # The whole run records its figures in runs/signoff.csv, which is committed with the layout's
 # scripts that made them. A release run compares its figures with that file instead:
@@ -106,4 +106,9 @@ SIGNOFF_RUN_FLAGS ?= --record
 signoff-run: $(JTF_BUILD)/final/jtf.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_RUN_FLAGS) --out $(SIGNOFF_DIR)
 include handoff.mk
-include eco.mk
+
+# LAYOUT SESSION
+# make pnr-session SCRIPT=path SESSION_DB=build/.../jtf.odb
+.PHONY: pnr-session
+pnr-session:
+	STAGE_INPUT=$(SESSION_DB) STAGE_DIR=$(dir $(SESSION_DB)) $(PNR) -exit -no_splash $(SCRIPT)

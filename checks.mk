@@ -41,7 +41,7 @@ $(CHECK_DIR)/cells/SL/%.v: $(CELL_MODEL_DIR)/%.v
 	@mkdir -p $(@D)
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
 
-# RTL, synthesis and bench of the checked design: the release's unless the ECO's are given.
+# RTL, synthesis and bench of the checked design
 CHECK_RTL_FILES ?= $(RTL_FILES)
 CHECK_SYNTH_DIR ?= $(SYNTH_DIR)
 CHECK_SYNTH_NETLIST ?= $(SYNTH_NETLIST)
@@ -199,7 +199,7 @@ $(TIMING_LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@
 
 # The destinations of the qualified crossings, registers of u_regs.
-EXCEPTION_CROSSING_REGISTERS ?= cfg corrected uncorrected cycles
+EXCEPTION_CROSSING_REGISTERS ?= cfg corrected uncorrected cycles saturated
 
 .PHONY: exceptions ports
 exceptions: $(TIMING_DEF) $(filter $(TIMING_LIB_DIR)/%,$(TIMING_SS_LIBS))

@@ -1,12 +1,9 @@
 # HAND-OFF VIEWS
-# The views of the release's final stage; make handoff writes those of the ECO layout as well,
-# from its own final stage into its own folder.
 HANDOFF_STAGE := $(JTF_BUILD)/final
 HANDOFF_DIR := $(JTF_BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_INPUT := $(HANDOFF_STAGE)/jtf.odb
 HANDOFF_DEF := $(HANDOFF_STAGE)/jtf.def
-HANDOFF_ECO ?= 1
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
 STA ?= sta
@@ -28,10 +25,6 @@ HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/jtf,.gds .lef .v) \
 .PHONY: handoff handoff-compare feed-points feed-points-check
 handoff: $(HANDOFF_VIEWS) $(foreach sdc,$(HANDOFF_SDCS),$(HANDOFF_WORK)/$(sdc).checked) feed-points-check
 	@ls -l $(HANDOFF_VIEWS)
-ifeq ($(HANDOFF_ECO),1)
-	$(MAKE) --no-print-directory handoff HANDOFF_ECO=0 HANDOFF_STAGE=build/jtf_eco/eco_final \
-	  HANDOFF_DIR=build/jtf_eco/handoff
-endif
 
 $(HANDOFF_DIR)/inputs.sha: $(HANDOFF_INPUT) FORCE
 	@mkdir -p $(HANDOFF_WORK)

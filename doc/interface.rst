@@ -187,11 +187,11 @@ domain's reset state, synchronized into ``pclk``.
 Saturation count (version 2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1 adds ``SATURATED`` and reads version 2 in ``ID``; every other
-register, the latency and the throughput are those of version 1. In version 1,
-0x07C is an address not listed: a read returns 0 with ``pslverr``. In version 2
-a read returns the count with ``pslverr`` low, and a write is refused with
-``pslverr`` as for every read-only register.
+Version 2 (releases 1.1 and 2.0) adds ``SATURATED`` and reads 2 in ``ID``;
+every other register, the latency and the throughput are those of version 1. In
+version 1, 0x07C is an address not listed: a read returns 0 with ``pslverr``. In
+version 2 a read returns the count with ``pslverr`` low, and a write is refused
+with ``pslverr`` as for every read-only register.
 
 A lane output sample is limited when its rounded low-pass result lies outside
 -32,768 to 32,767 and the lane delivers 32,767 or -32,768 in its place

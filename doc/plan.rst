@@ -338,14 +338,14 @@ in the RTL with ``scan_out`` tied low and are stitched after global placement.
 Clock gates (``jtf_clock_gate``) take ``scan_en`` as their test enable. In
 ``shift`` mode both clocks run at 10 ns.
 
-Release 1.1: saturation count
------------------------------
+Saturation count
+----------------
 
-Release 1.1 counts the samples that the lane output limits (doc/interface.rst,
-Saturation count). It changes no schedule, latency or throughput, and it is made
-as a functional ECO on the routed database of release 1.0 (doc/physical.rst,
-Release 1.1 ECO); the RTL of release 1.0 stays as it is, and the change is the
-patch in ``eco/``.
+Version 2 counts the samples that the lane output limits (doc/interface.rst,
+Saturation count). It changes no schedule, latency or throughput. Release 1.1
+made it as a functional ECO on the routed database of release 1.0, with the
+change as a patch applied to a copy; from release 2.0 on it is part of the RTL,
+the bench and the reference model, and the layout is built from that RTL.
 
 * ``jtf_lane`` registers ``out_saturated`` beside ``out_sample``, on the lane's
   gated clock, from the limit compare of the output rounding:
@@ -363,5 +363,5 @@ patch in ``eco/``.
   The copy is a qualified crossing, qualified by the synchronized acknowledge as
   the error counters are.
 
-The reference model (``model/jtf_model.py`` of the patched copy) returns the
+The reference model (``model/jtf_model.py``) returns the
 count of a run with the filtered record.

@@ -264,10 +264,19 @@ def output_round(states):
     return [min(max((y + 32) >> 6, -32768), 32767) for y in states]
 
 
-def filter_segment(samples, coefficients, error_feedback=True):
+# A sample is limited when its rounded value lies outside the 16-bit range and
+# the lane delivers 32767 or -32768 in its place.
+def output_limited(states):
+    return [not -32768 <= (y + 32) >> 6 <= 32767 for y in states]
+
+
+def lane_states(samples, coefficients, error_feedback=True):
     first = highpass(samples, coefficients, error_feedback)
-    second = lowpass(first, coefficients, error_feedback)
-    return output_round(second)
+    return lowpass(first, coefficients, error_feedback)
+
+
+def filter_segment(samples, coefficients, error_feedback=True):
+    return output_round(lane_states(samples, coefficients, error_feedback))
 
 
 def reference_segment(samples, coefficients):
@@ -305,6 +314,7 @@ def segment_addresses(segment, warmup):
 class SegmentOutput:
     outputs: list
     first_error: int
+    saturated: int
 
 
 @dataclass
@@ -314,6 +324,7 @@ class FilterResult:
     corrected: int
     uncorrected: int
     segments: list
+    saturated: int
 
 
 def pack_result(p2p, rms, segment, window, error, maximum):
@@ -373,8 +384,11 @@ def filter_phase(memory, coefficients, warmup, window_log2, error_feedback=True)
                 if first_error is None:
                     first_error = position - warmup
             samples.append(to_signed(data >> (16 * (address & 1)), 16))
-        outputs = filter_segment(samples, coefficients, error_feedback)[warmup:]
-        segments.append(SegmentOutput(outputs, first_error))
+
+        # Limits in the warm-up are dropped with it and not counted.
+        delivered = lane_states(samples, coefficients, error_feedback)[warmup:]
+        saturated = sum(output_limited(delivered))
+        segments.append(SegmentOutput(output_round(delivered), first_error, saturated))
 
     beats = []
     results = []
@@ -389,7 +403,8 @@ def filter_phase(memory, coefficients, warmup, window_log2, error_feedback=True)
         for window in range(SEGMENT_LENGTH // window_size):
             results.extend(column[window] for column in per_segment)
 
-    return FilterResult(beats, results, corrected, uncorrected, segments)
+    saturated = sum(segment.saturated for segment in segments)
+    return FilterResult(beats, results, corrected, uncorrected, segments, saturated)
 
 
 def run(record, coefficients, warmup, window_log2, injections=(), error_feedback=True):

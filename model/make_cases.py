@@ -27,6 +27,14 @@ CASES = {
                                       noise_shift=6, step_at=7 * model.SEGMENT_LENGTH + 50,
                                       step=-40000),
         warmup=1000, window_log2=1, coefficients="hp6000_lp10"),
+
+    # Full-scale noise on a small sawtooth. Through the high-pass alone the
+    # output passes the limit in both directions in every segment, and also in
+    # the warm-ups, which are not counted.
+    "warmup128_limited": dict(
+        record=model.RecordParameters(seed=3, offset=0, amp=4000, period=700,
+                                      noise_shift=0, step_at=NEVER, step=0),
+        warmup=128, window_log2=1, coefficients="hp5000_lpthrough"),
 }
 
 
@@ -56,6 +64,7 @@ def check_file(case, coefficients):
 
     lines.append(word(result.corrected))
     lines.append(word(result.uncorrected))
+    lines.append(word(result.saturated))
     return "".join(lines)
 
 

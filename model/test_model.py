@@ -1,3 +1,4 @@
+import dataclasses
 import math
 import os
 import random
@@ -133,6 +134,88 @@ def test_large_step_saturates_with_right_sign(name):
     assert np.count_nonzero(after == 32767) >= 50
     assert after.min() > -16384
     assert np.abs(outputs - np.clip(exact, -32768, 32767)).max() <= 1
+
+
+# SATURATION COUNT
+
+def case_run(name, coefficient_set=None):
+    case = make_cases.CASES[name]
+    record = model.make_record(case["record"])
+    if coefficient_set is None:
+        coefficient_set = coefficients.standard_sets()[case["coefficients"]]
+    result = model.run(record, coefficient_set, case["warmup"], case["window_log2"])
+    return record, coefficient_set, case["warmup"], result
+
+
+@pytest.fixture(scope="module")
+def limited_case():
+    return case_run("warmup128_limited")
+
+
+def test_count_takes_both_limits_in_every_lane_and_slot(limited_case):
+    record, coefficient_set, warmup, result = limited_case
+    for round_index in range(model.ROUNDS):
+        for lane in range(model.LANES):
+            for slot in range(model.SLOTS):
+                segment = model.SEGMENTS_PER_ROUND * round_index + model.SLOTS * lane + slot
+                states = model.lane_states(segment_samples(record, segment, warmup), coefficient_set)
+                rounded = [(y + 32) >> 6 for y in states[warmup:]]
+                high = sum(value > 32767 for value in rounded)
+                low = sum(value < -32768 for value in rounded)
+                assert high > 0 and low > 0, f"lane {lane} slot {slot} of round {round_index}"
+                assert result.segments[segment].saturated == high + low
+    assert result.saturated == sum(segment.saturated for segment in result.segments)
+
+
+def test_count_agrees_with_double_precision(limited_case):
+    # The lane output lies within one LSB of the exact value, so a sample two
+    # LSB beyond the limit must be counted and one two LSB inside must not.
+    record, coefficient_set, warmup, result = limited_case
+    surely = 0
+    possibly = 0
+    for segment in range(model.SEGMENTS):
+        samples = segment_samples(record, segment, warmup)
+        exact = np.array(model.reference_segment(samples, coefficient_set)[warmup:])
+        surely += np.count_nonzero((exact > 32769.5) | (exact < -32770.5))
+        possibly += np.count_nonzero((exact > 32765.5) | (exact < -32766.5))
+    assert 0 < surely <= result.saturated <= possibly
+
+
+def test_warmup_is_not_counted(limited_case):
+    record, coefficient_set, warmup, result = limited_case
+    in_warmup = 0
+    in_all = 0
+    for segment in range(model.SEGMENTS):
+        states = model.lane_states(segment_samples(record, segment, warmup), coefficient_set)
+        limited = model.output_limited(states)
+        in_warmup += sum(limited[:warmup])
+        in_all += sum(limited)
+    assert in_warmup > 0
+    assert result.saturated == in_all - in_warmup
+
+
+def test_record_within_range_counts_zero():
+    # The workload's record and coefficients, with its warm-up of 1024
+    case = make_cases.CASES["warmup0_window1024"]
+    record = model.make_record(case["record"])
+    coefficient_set = coefficients.standard_sets()[case["coefficients"]]
+    result = model.run(record, coefficient_set, 1024, case["window_log2"])
+    assert result.saturated == 0
+    assert max(max(abs(value) for value in segment.outputs) for segment in result.segments) < 32767
+
+
+def test_unstable_highpass_limits_all_but_the_start_of_segment_0():
+    # With both high-pass poles outside the unit circle the state runs to its
+    # limit within the warm-up and stays there. Segment 0 has no warm-up to
+    # grow in, because it repeats sample 0, and its first output is always 0.
+    # The count therefore stays below 131,072.
+    unstable = dataclasses.replace(coefficients.standard_sets()["hp5000_lpthrough"], hp_b0=1024,
+                                   hp_c1=-(1 << 23), hp_c2=-(1 << 23))
+    _, _, _, result = case_run("warmup128_limited", unstable)
+    assert all(segment.saturated == model.SEGMENT_LENGTH for segment in result.segments[1:])
+    assert result.segments[0].outputs[0] == 0
+    assert model.SEGMENT_LENGTH - 128 < result.segments[0].saturated < model.SEGMENT_LENGTH
+    assert result.saturated < model.SAMPLES
 
 
 # EXACT ZERO AT DC

@@ -46,6 +46,7 @@ module jtf #(
   logic [31:0] corrected_count;
   logic [31:0] uncorrected_count;
   logic [31:0] run_cycles;
+  logic [jtf_pkg::SATURATED_W-1:0] saturated_count;
 
   jtf_regs #(
     .LANES(LANES)
@@ -69,7 +70,8 @@ module jtf #(
     .done(done),
     .corrected_count(corrected_count),
     .uncorrected_count(uncorrected_count),
-    .run_cycles(run_cycles)
+    .run_cycles(run_cycles),
+    .saturated_count(saturated_count)
   );
 
   // SEQUENCER
@@ -86,6 +88,7 @@ module jtf #(
   logic filter_active;
   logic [LANES-1:0] corrected;
   logic [LANES-1:0] uncorrectable;
+  logic [LANES-1:0] saturated;
 
   jtf_seq #(
     .LANES(LANES)
@@ -110,9 +113,11 @@ module jtf #(
     .filter_active(filter_active),
     .corrected(corrected),
     .uncorrectable(uncorrectable),
+    .saturated(saturated),
     .corrected_count(corrected_count),
     .uncorrected_count(uncorrected_count),
-    .run_cycles(run_cycles)
+    .run_cycles(run_cycles),
+    .saturated_count(saturated_count)
   );
 
   // WRITE BUS
@@ -188,6 +193,7 @@ module jtf #(
   logic [LANES-1:0][15:0] lane_sample;
   jtf_pkg::tag_t [LANES-1:0] lane_out_tag;
   logic [LANES-1:0] lane_error;
+  logic [LANES-1:0] lane_saturated;
   logic [LANES-1:0] result_valid;
   logic [LANES-1:0][63:0] result_data;
 
@@ -203,6 +209,7 @@ module jtf #(
       .in_tag(lane_in_tag[lane]),
       .out_sample(lane_sample[lane]),
       .out_tag(lane_out_tag[lane]),
+      .out_saturated(lane_saturated[lane]),
       .out_error(lane_error[lane]),
       .corrected(corrected[lane]),
       .uncorrectable(uncorrectable[lane])
@@ -220,6 +227,9 @@ module jtf #(
       .result_valid(result_valid[lane]),
       .result_data(result_data[lane])
     );
+
+    // A limited sample counts when the east port delivers it: valid and outside the warm-up.
+    assign saturated[lane] = lane_saturated[lane] & lane_out_tag[lane].valid & ~lane_out_tag[lane].warmup;
   end
 
   // EAST PORT

@@ -9,6 +9,7 @@ module jtf_lane (
   input  logic in_high,
   input  jtf_pkg::tag_t in_tag,
   output logic signed [15:0] out_sample,
+  output logic out_saturated,
   output jtf_pkg::tag_t out_tag,
   output logic out_error,
   output logic corrected,
@@ -141,6 +142,12 @@ module jtf_lane (
     end else begin
       out_sample <= 16'(scaled);
     end
+  end
+
+  // SATURATION FLAG
+  // Set beside out_sample where the limit compare replaced the rounded result.
+  always_ff @(posedge lane_clk) begin
+    out_saturated <= (scaled > 19'sd32767) || (scaled < -19'sd32768);
   end
 
   always_comb begin

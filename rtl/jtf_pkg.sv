@@ -11,6 +11,8 @@ package jtf_pkg;
   localparam int SEGMENT_LEN = 8192;
   localparam int WARMUP_MAX = 8192;
   localparam int CAPTURE_BEATS = 16384;
+  // A run delivers at most 131,072 samples, so 18 bits hold the saturation count.
+  localparam int SATURATED_W = 18;
 
   // COEFFICIENTS
   localparam int COEF_W = 24;

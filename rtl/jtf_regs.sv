@@ -21,7 +21,8 @@ module jtf_regs #(
   input  logic done,
   input  logic [31:0] corrected_count,
   input  logic [31:0] uncorrected_count,
-  input  logic [31:0] run_cycles
+  input  logic [31:0] run_cycles,
+  input  logic [jtf_pkg::SATURATED_W-1:0] saturated_count
 );
 
   import jtf_pkg::*;
@@ -51,8 +52,9 @@ module jtf_regs #(
   localparam logic [11:0] ADDR_CORRECTED = 12'h070;
   localparam logic [11:0] ADDR_UNCORRECTED = 12'h074;
   localparam logic [11:0] ADDR_RUN_CYCLES = 12'h078;
+  localparam logic [11:0] ADDR_SATURATED = 12'h07C;
 
-  localparam logic [31:0] ID_VALUE = {16'h4A54, 8'd1, 8'(LANES)};
+  localparam logic [31:0] ID_VALUE = {16'h4A54, 8'd2, 8'(LANES)};
 
   // RESET SYNCHRONIZERS
 
@@ -134,7 +136,8 @@ module jtf_regs #(
       ADDR_STATUS,
       ADDR_CORRECTED,
       ADDR_UNCORRECTED,
-      ADDR_RUN_CYCLES: begin
+      ADDR_RUN_CYCLES,
+      ADDR_SATURATED: begin
         read_only = 1'b1;
       end
       ADDR_CTRL,
@@ -363,6 +366,7 @@ module jtf_regs #(
   logic [31:0] corrected;
   logic [31:0] uncorrected;
   logic [31:0] cycles;
+  logic [SATURATED_W-1:0] saturated;
 
   always_ff @(posedge pclk) begin
     if (apb_reset) begin
@@ -373,6 +377,15 @@ module jtf_regs #(
       corrected <= corrected_count;
       uncorrected <= uncorrected_count;
       cycles <= run_cycles;
+    end
+  end
+
+  // The saturation count crosses with the error counters, under the same acknowledge.
+  always_ff @(posedge pclk) begin
+    if (apb_reset) begin
+      saturated <= '0;
+    end else if (run_done) begin
+      saturated <= saturated_count;
     end
   end
 
@@ -407,6 +420,7 @@ module jtf_regs #(
         ADDR_CORRECTED: prdata = corrected;
         ADDR_UNCORRECTED: prdata = uncorrected;
         ADDR_RUN_CYCLES: prdata = cycles;
+        ADDR_SATURATED: prdata = 32'(saturated);
         default: prdata = '0;
       endcase
     end

@@ -24,9 +24,11 @@ module jtf_seq #(
   output logic filter_active,
   input  logic [LANES-1:0] corrected,
   input  logic [LANES-1:0] uncorrectable,
+  input  logic [LANES-1:0] saturated,
   output logic [31:0] corrected_count,
   output logic [31:0] uncorrected_count,
-  output logic [31:0] run_cycles
+  output logic [31:0] run_cycles,
+  output logic [jtf_pkg::SATURATED_W-1:0] saturated_count
 );
 
   localparam int COLUMNS = jtf_pkg::BANKS / 4;
@@ -331,6 +333,32 @@ module jtf_seq #(
       if (state != IDLE && run_cycles != '1) begin
         run_cycles <= run_cycles + 1'b1;
       end
+    end
+  end
+
+  // SATURATION COUNTER
+  // saturated flags the lane outputs that are valid, outside the warm-up and limited at the lane
+  // output. Like the error totals, the count is cleared by a start and never by reset.
+  logic [LANES-1:0] saturated_seen;
+  logic [jtf_pkg::SATURATED_W-1:0] saturated_total;
+
+  assign saturated_count = saturated_total;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      saturated_seen <= '0;
+    end
+    else begin
+      saturated_seen <= saturated;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept_start) begin
+      saturated_total <= '0;
+    end
+    else if (filter_active) begin
+      saturated_total <= saturated_total + jtf_pkg::SATURATED_W'($countones(saturated_seen));
     end
   end
 

@@ -107,8 +107,8 @@ reason = "configuration cannot be written while the request is up; the clk shado
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_seq.corrected_total", "u_seq.uncorrected_total", "u_seq.run_cycles"]
-to = ["u_regs.corrected", "u_regs.uncorrected", "u_regs.cycles"]
+from = ["u_seq.corrected_total", "u_seq.uncorrected_total", "u_seq.run_cycles", "u_seq.saturated_total"]
+to = ["u_regs.corrected", "u_regs.uncorrected", "u_regs.cycles", "u_regs.saturated"]
 reason = "counters hold from done until the next start; pclk copies them once the synchronized acknowledge arrives, and the next start waits for the handshake to end"
 
 [[crossing]]

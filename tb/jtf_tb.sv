@@ -168,8 +168,9 @@ module jtf_tb;
   localparam logic [11:0] CORRECTED    = 12'h070;
   localparam logic [11:0] UNCORRECTED  = 12'h074;
   localparam logic [11:0] RUN_CYCLES   = 12'h078;
+  localparam logic [11:0] SATURATED    = 12'h07C;
 
-  localparam logic [31:0] ID_VALUE = 32'h4A54_0100 | LANES;
+  localparam logic [31:0] ID_VALUE = 32'h4A54_0200 | LANES;
   localparam int START_BIT = 0;
   localparam int CAPTURE_BIT = 1;
   localparam int FILTER_BIT = 2;
@@ -286,6 +287,10 @@ module jtf_tb;
   longint read_previous_cycle = 0;
   longint reads_matched = 0;
   longint first_read_ps = -1;
+
+  // SATURATED of the last completed run, and of the run under way
+  logic [31:0] saturated_expected = 0;
+  logic [31:0] run_saturated = 0;
 
   // Figures of the last completed run
   longint figure_reads = 0;
@@ -775,6 +780,7 @@ module jtf_tb;
     irq_allowed = 0;
     expect_quiet = 0;
     bench_busy = 1;
+    run_saturated = 0;
     if (capture_phase) begin
       capture(run_settings);
       foreach (written[w])
@@ -794,6 +800,7 @@ module jtf_tb;
       if (!record_defined)
         fail("bench error: filter-only run with no defined record");
       filter(run_settings);
+      run_saturated = 32'(limited_samples);
       foreach (read_ps[s, n])
         read_ps[s][n] = -1;
       beats_expected = BEATS;
@@ -1011,6 +1018,8 @@ module jtf_tb;
       figure_reads = reads_matched;
       figure_filter_cycles = (run_last_transfer_ps - first_read_ps) / clk_period_ps + 1;
     end
+    expect_register(SATURATED, run_saturated, {what, ": SATURATED"});
+    saturated_expected = run_saturated;
     read_register(RUN_CYCLES, value);
     figure_run_cycles = value;
     if (longint'(value) > (irq_ps - run_start_ps) / clk_period_ps + 1 ||
@@ -1024,8 +1033,9 @@ module jtf_tb;
     if (irq)
       fail($sformatf("%s: irq still high after DONE was cleared", what));
     expect_register(IRQ_STATUS, 32'h0, {what, ": IRQ_STATUS after clear"});
-    note($sformatf("%s done: %0d beats, %0d results, %0d corrected and %0d uncorrectable reads, RUN_CYCLES %0d", what,
-                   beats_seen, results_seen, corrected_reads, uncorrected_reads, figure_run_cycles));
+    note($sformatf("%s done: %0d beats, %0d results, %0d corrected, %0d uncorrectable, SATURATED %0d, RUN_CYCLES %0d",
+                   what, beats_seen, results_seen, corrected_reads, uncorrected_reads, run_saturated,
+                   figure_run_cycles));
   endtask
 
   task automatic run_and_check(bit capture_phase, bit filter_phase, string what);
@@ -1051,6 +1061,7 @@ module jtf_tb;
   task automatic after_main_reset_body(string what, bit aborted);
     wait_main_out_of_reset_body(what);
     expect_register(STATUS, aborted ? 32'h2 : 32'h0, {what, ": STATUS"});
+    expect_register(SATURATED, saturated_expected, {what, ": SATURATED of the last completed run"});
     expect_rest_body(what, 300);
   endtask
 
@@ -1059,6 +1070,7 @@ module jtf_tb;
   task automatic after_apb_reset_body(string what);
     wait_main_out_of_reset_body(what);
     expect_register(STATUS, 32'h0, {what, ": STATUS"});
+    expect_register(SATURATED, 32'h0, {what, ": SATURATED"});
     expect_rest_body(what, 300);
     expect_shadow_body({what, ": registers"});
   endtask
@@ -1097,6 +1109,7 @@ module jtf_tb;
       apb_reset_acting = 0;
       clear_shadow();
       irq_allowed = 0;
+      saturated_expected = 0;
     end
     end_expectations();
     record_defined = 0;
@@ -1126,22 +1139,25 @@ module jtf_tb;
     presetn = 1'b1;
     resets_held = 0;
     clear_shadow();
+    saturated_expected = 0;
     expect_quiet = 1;
     checks_on = 1;
     wait_main_out_of_reset("first reset");
     expect_register(ID, ID_VALUE, "ID");
     expect_register(STATUS, 32'h0, "STATUS after the first reset");
+    expect_register(SATURATED, 32'h0, "SATURATED after the first reset");
     expect_register(IRQ_STATUS, 32'h0, "IRQ_STATUS after the first reset");
     expect_shadow("after the first reset");
     write_register(IRQ_ENABLE, 32'h1);
   endtask
 
   // CROSS-CHECK OF THE BENCH MODEL
+  string case_folder = "tests/cases/";
   logic [127:0] case_lines [2048];
 
   task automatic load_case(string name, output record_parameters_t record, output settings_t s, output int listed,
                            output int first_beat_line, output int result_count, output int first_result_line);
-    string path = {"tests/cases/check_", name, ".hex"};
+    string path = {case_folder, "check_", name, ".hex"};
     foreach (case_lines[i])
       case_lines[i] = '1;
     $readmemh(path, case_lines);
@@ -1179,7 +1195,7 @@ module jtf_tb;
     load_case(name, record, s, listed, first_beat_line, result_count, first_result_line);
     // Lines past the end of the file keep their filling of ones
     if (listed == 0 || result_count < 0 || result_count > 128 ||
-        case_lines[first_result_line + result_count + 1] == '1) begin
+        case_lines[first_result_line + result_count + 2] == '1) begin
       fail($sformatf("cross-check file for case %s is missing or cut short", name));
       return;
     end
@@ -1207,13 +1223,18 @@ module jtf_tb;
       fail($sformatf("bench model, case %s: counters %0d and %0d, reference %0d and %0d", name, corrected_reads,
                      uncorrected_reads, case_lines[first_result_line + result_count][31:0],
                      case_lines[first_result_line + result_count + 1][31:0]));
+    if (limited_samples != longint'(case_lines[first_result_line + result_count + 2][31:0]))
+      fail($sformatf("bench model, case %s: %0d limited samples, reference %0d", name, limited_samples,
+                     case_lines[first_result_line + result_count + 2][31:0]));
     note($sformatf("bench model against reference case %s: %0d beats and %0d results compared, %0d differ", name,
                    listed, result_count, errors));
+    note($sformatf("case %s: %0d limited samples delivered, %0d in warm-ups", name, limited_samples,
+                   limited_in_warmup));
   endtask
 
   task automatic load_coefficients_body(string name, inout settings_t s);
     logic [31:0] lines [9];
-    string path = {"tests/cases/coef_", name, ".hex"};
+    string path = {case_folder, "coef_", name, ".hex"};
     foreach (lines[i])
       lines[i] = '1;
     $readmemh(path, lines);
@@ -1268,6 +1289,8 @@ module jtf_tb;
     configure(s);
     expect_latency = 1;
     start_run(1, 1);
+    if (run_saturated != 0)
+      fail($sformatf("bench: the workload's record limits %0d samples, where SATURATED must read 0", run_saturated));
     wait_done("workload");
     report_figures("workload");
   endtask
@@ -1601,6 +1624,7 @@ module jtf_tb;
   task automatic test_main_reset();
     logic [31:0] cycles_before;
     logic [31:0] corrected_before;
+    logic [31:0] saturated_before;
     reset_setup();
 
     @(negedge pclk);
@@ -1657,6 +1681,7 @@ module jtf_tb;
     run_and_check(1, 1, "capture and filter after main resets");
     read_register(RUN_CYCLES, cycles_before);
     read_register(CORRECTED, corrected_before);
+    read_register(SATURATED, saturated_before);
     for (int k = 0; k < 4; k++) begin
       fork
         begin
@@ -1666,6 +1691,7 @@ module jtf_tb;
         begin
           expect_register(RUN_CYCLES, cycles_before, "read during a main reset");
           expect_register(CORRECTED, corrected_before, "read during a main reset");
+          expect_register(SATURATED, saturated_before, "read during a main reset");
         end
       join
       wait_main_out_of_reset("main reset during a status read");
@@ -1675,9 +1701,9 @@ module jtf_tb;
   endtask
 
   task automatic check_registers();
-    logic [11:0] unlisted [$] = '{12'h01C, 12'h02C, 12'h048, 12'h04C, 12'h05C, 12'h06C, 12'h07C, 12'h080, 12'h400,
+    logic [11:0] unlisted [$] = '{12'h01C, 12'h02C, 12'h048, 12'h04C, 12'h05C, 12'h06C, 12'h080, 12'h084, 12'h400,
                                   12'hFFC};
-    logic [11:0] read_only [$] = '{ID, STATUS, CORRECTED, UNCORRECTED, RUN_CYCLES};
+    logic [11:0] read_only [$] = '{ID, STATUS, CORRECTED, UNCORRECTED, RUN_CYCLES, SATURATED};
     logic [31:0] value;
     expect_register(ID, ID_VALUE, "ID");
     expect_shadow("reset values");
@@ -1685,6 +1711,7 @@ module jtf_tb;
       write_register(read_only[i], 32'hFFFF_FFFF, 1, "read-only register");
     expect_register(ID, ID_VALUE, "ID after a write");
     expect_register(STATUS, 32'h0, "STATUS after a write");
+    expect_register(SATURATED, 32'h0, "SATURATED after a write");
     foreach (unlisted[i]) begin
       write_register(unlisted[i], 32'hFFFF_FFFF, 1, "unlisted address");
       read_register(unlisted[i], value, 1);
@@ -1972,6 +1999,210 @@ module jtf_tb;
     run_and_check(1, 1, "capture and filter after random resets");
   endtask
 
+  // SATURATION COUNT
+  longint pclk_period_ps = 10000;
+  longint count_read_edge [$];      // pclk edge of each read of SATURATED
+  logic [31:0] count_read_value [$];
+  int reads_at_done = 0;            // reads at the edge that copies the count
+  int reads_after_done = 0;         // reads in the first pclk cycle after it
+
+  task automatic read_count(bit chained);
+    logic [31:0] value;
+    bit error;
+    int waited;
+    apb_access(0, SATURATED, 32'h0, value, error, chained, 0, waited);
+    if (error)
+      fail("read of SATURATED completed with pslverr");
+    count_read_edge.push_back(apb_edge_ps);
+    count_read_value.push_back(value);
+  endtask
+
+  // Reads SATURATED right after START, every 100 APB cycles until the last transfer, then back to
+  // back until irq has risen. Back-to-back reads complete on every second edge, so parity (0 or 1,
+  // or -1 for either) picks the edges by their count from the START edge.
+  task automatic read_count_through_run(longint start_edge_ps, int parity);
+    count_read_edge.delete();
+    count_read_value.delete();
+    irq_rise_edge_ps = -1;
+    read_count(0);
+    for (int i = 1; !run_transfers_done; i++) begin
+      @(posedge pclk);
+      if (i % 100 == 0)
+        read_count(0);
+    end
+
+    @(posedge pclk);
+    if (parity >= 0 && ((now_ps() - start_edge_ps) / pclk_period_ps) % 2 != parity)
+      @(posedge pclk);
+    for (int i = 0; irq_rise_edge_ps < 0 || count_read_edge[$] < irq_rise_edge_ps + 2 * pclk_period_ps; i++) begin
+      if (i == 200) begin
+        fail("no irq within 400 APB cycles of the last transfer");
+        break;
+      end
+      read_count(1);
+    end
+    read_count(0);
+  endtask
+
+  // DONE, the copy of the count and the fall of BUSY share the edge after which irq rises. A read
+  // at that edge or before it gives the count of the run before, a read after it the new count.
+  // Returns the reads in the first cycle after that edge.
+  function automatic int judge_count_reads(string what, logic [31:0] old_count, logic [31:0] new_count);
+    int at_done = 0;
+    int after_done = 0;
+    foreach (count_read_edge[i]) begin
+      logic [31:0] expected = count_read_edge[i] > irq_rise_edge_ps ? new_count : old_count;
+      longint cycles = (count_read_edge[i] - irq_rise_edge_ps) / pclk_period_ps;
+      if (count_read_value[i] !== expected)
+        fail($sformatf("%s: SATURATED read %0d at %0d APB cycles from done, expected %0d", what, count_read_value[i],
+                       cycles, expected));
+      if (cycles == 0)
+        at_done++;
+      if (cycles == 1)
+        after_done++;
+    end
+    reads_at_done += at_done;
+    reads_after_done += after_done;
+    note($sformatf("%s: %0d reads of SATURATED, %0d at the edge of done and %0d in the first cycle after it", what,
+                   count_read_edge.size(), at_done, after_done));
+    return after_done;
+  endfunction
+
+  // The limited record runs first under back-pressure on both east streams, then as a capture
+  // alone, which counts 0. Two filter-only runs follow, read back to back around done with opposite
+  // parities, so that one read falls at the edge of done and one in the first cycle after it. They
+  // take the same time from START because the second starts a multiple of eight APB cycles
+  // (100 clk cycles, whole slot rounds) after the first. Each reset alone ends a run at the last.
+  task automatic test_saturation();
+    record_parameters_t record;
+    settings_t s;
+    settings_t unstable;
+    logic [31:0] previous;
+    logic [31:0] value;
+    logic [31:0] corrected_before;
+    bit error;
+    int waited;
+    longint first_start_ps;
+    longint first_done_cycles;
+    longint start_ps;
+    int first_cycle_reads;
+    int parity;
+    first_reset();
+    cross_check("warmup128_limited", record, s);
+    for (int segment = 0; segment < SEGMENTS; segment++)
+      if (limited_in_segment[segment] == 0)
+        fail($sformatf("bench: segment %0d of the limited record has no limited sample", segment));
+    if (limited_in_warmup == 0)
+      fail("bench: no warm-up sample of the limited record is limited");
+    configure(s);
+
+    // back-pressure on both streams, and win_ready held low until the filter phase stops
+    start_run(1, 1);
+    fork
+      begin
+        int beats_before;
+        ftie_mode = RANDOM;
+        ftie_percent = 15;
+        win_mode = RANDOM;
+        win_percent = 10;
+        wait_beats(4000, 200000);
+        // Beats also pause through the warm-up between rounds, so the stop must last longer.
+        ftie_mode = ALWAYS;
+        win_mode = HELD_LOW;
+        do begin
+          beats_before = beats_seen;
+          wait_cycles(4 * s.warmup + 500);
+        end while (beats_seen != beats_before);
+        if (beats_seen == BEATS)
+          fail("the filter phase went on to its end with win_ready held low");
+        ftie_mode = BURSTS;
+        win_mode = BURSTS;
+        wait_beats(12000, 200000);
+        ftie_mode = ALWAYS;
+        win_mode = ALWAYS;
+      end
+      read_count_through_run(apb_edge_ps, -1);
+    join
+    wait_done("limited record under back-pressure");
+    void'(judge_count_reads("limited record under back-pressure", 32'h0, run_saturated));
+    if (figure_filter_cycles < 8 * (SEGMENT_LEN + s.warmup) + 2000)
+      fail($sformatf("bench: back-pressure did not pause the filter phase (%0d cycles)", figure_filter_cycles));
+
+    // refused writes
+    write_register(SATURATED, ~saturated_expected, 1, "write to SATURATED");
+    write_register(SATURATED, 32'h0, 1, "write to SATURATED");
+    expect_register(SATURATED, saturated_expected, "after refused writes");
+    expect_shadow("after refused writes to SATURATED");
+
+    // capture alone
+    previous = saturated_expected;
+    start_run(1, 0);
+    read_count_through_run(apb_edge_ps, -1);
+    wait_done("capture alone");
+    void'(judge_count_reads("capture alone", previous, run_saturated));
+
+    // A high-pass with both poles outside the unit circle runs to the state limit within the
+    // warm-up and stays there, so nearly every delivered sample is limited.
+    unstable = s;
+    unstable.hp_b0 = 1024;
+    unstable.hp_c1 = -8388608;
+    unstable.hp_c2 = -8388608;
+    configure(unstable);
+    previous = saturated_expected;
+    start_run(0, 1);
+    first_start_ps = apb_edge_ps;
+    read_count_through_run(first_start_ps, -1);
+    wait_done("unstable high-pass");
+    first_cycle_reads = judge_count_reads("unstable high-pass", previous, run_saturated);
+    if (run_saturated < 130000)
+      fail($sformatf("bench: the unstable high-pass limits only %0d samples", run_saturated));
+    first_done_cycles = (irq_rise_edge_ps - first_start_ps) / pclk_period_ps;
+    parity = int'((first_done_cycles + (first_cycle_reads > 0 ? 0 : 1)) % 2);
+
+    // same start phase, other parity
+    configure(s);
+    previous = saturated_expected;
+    do
+      @(posedge pclk);
+    while ((now_ps() + 2 * pclk_period_ps - first_start_ps) % (8 * pclk_period_ps) != 0);
+    start_run(0, 1);
+    start_ps = apb_edge_ps;
+    read_count_through_run(start_ps, parity);
+    wait_done("limited record again");
+    void'(judge_count_reads("limited record again", previous, run_saturated));
+    if ((irq_rise_edge_ps - start_ps) / pclk_period_ps != first_done_cycles)
+      fail($sformatf("done came %0d APB cycles after START, %0d in the run before",
+                     (irq_rise_edge_ps - start_ps) / pclk_period_ps, first_done_cycles));
+    if (reads_at_done == 0 || reads_after_done == 0)
+      fail($sformatf("%0d reads of SATURATED at the edge of done and %0d in the first cycle after it", reads_at_done,
+                     reads_after_done));
+
+    // main reset in a run
+    configure(unstable);
+    read_register(CORRECTED, corrected_before);
+    start_run(0, 1);
+    wait_beats(3000, 100000);
+    @(negedge pclk);
+    reset_pulse(1, 0, minimum_reset_ns);
+    apb_access(0, SATURATED, 32'h0, value, error, 0, 1, waited);
+    if (error || value !== saturated_expected)
+      fail($sformatf("first read after a main reset in a run: SATURATED %0d with pslverr %0d, expected %0d", value,
+                     error, saturated_expected));
+    after_main_reset("main reset in a limiting run", 1);
+    expect_register(CORRECTED, corrected_before, "after a main reset in a run");
+
+    // APB reset in a run
+    start_run(1, 0);
+    wait_west_beats(3000);
+    @(negedge pclk);
+    reset_pulse(0, 1, minimum_reset_ns);
+    apb_access(0, SATURATED, 32'h0, value, error, 0, 1, waited);
+    if (waited < 1 || error || value !== 32'h0)
+      fail($sformatf("first read after an APB reset in a run: SATURATED %0d with pslverr %0d after %0d wait cycles",
+                     value, error, waited));
+    after_apb_reset("APB reset in a limiting run");
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload":     test_workload();
@@ -1985,6 +2216,7 @@ module jtf_tb;
       "sweep_start":  test_sweep_start();
       "sweep_done":   test_sweep_done();
       "sweep_apb":    test_sweep_apb();
+      "saturation":   test_saturation();
       default:        fail($sformatf("no test named %s", name));
     endcase
     $display("FIGURE cycles %0d", cycle);
@@ -1996,7 +2228,9 @@ module jtf_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("latency_limit=%d", latency_limit));
+    void'($value$plusargs("cases=%s", case_folder));
     minimum_reset_ns = 5.0 * pclk_period_ns;
+    pclk_period_ps = longint'(pclk_period_ns * 1000.0);
     case (test_name)
       "workload":     watchdog_us = 200.0;
       "backpressure": watchdog_us = 250.0;
@@ -2004,6 +2238,7 @@ module jtf_tb;
       "sweep_done":   watchdog_us = 600.0;
       "sweep_apb":    watchdog_us = 450.0;
       "offset":       watchdog_us = 450.0;
+      "saturation":   watchdog_us = 400.0;
       default:        watchdog_us = 350.0;
     endcase
     fork

@@ -50,6 +50,9 @@ package jtf_tb_model_pkg;
   longint uncorrected_reads;
   longint high_pass_clips;
   longint low_pass_clips;
+  longint limited_samples;                    // delivered and limited at the lane output
+  longint limited_in_segment [SEGMENTS];
+  longint limited_in_warmup;                  // limited, but dropped with the warm-up
   int window_length;
 
   // RECORD GENERATOR
@@ -209,6 +212,8 @@ package jtf_tb_model_pkg;
     uncorrected_reads = 0;
     high_pass_clips = 0;
     low_pass_clips = 0;
+    limited_samples = 0;
+    limited_in_warmup = 0;
     results.delete();
 
     for (int segment = 0; segment < SEGMENTS; segment++) begin
@@ -216,6 +221,7 @@ package jtf_tb_model_pkg;
       longint lp_x_1 = 0, lp_x_2 = 0, lp_y_1 = 0, lp_y_2 = 0, lp_r_1 = 0, lp_r_2 = 0;
       longint maximum = 0, minimum = 0, sumsq = 0;
       bit error_seen = 0;
+      limited_in_segment[segment] = 0;
 
       for (int n = -cfg.warmup; n < SEGMENT_LEN; n++) begin
         int a = sample_address(segment, n);
@@ -286,6 +292,12 @@ package jtf_tb_model_pkg;
 
         // Output rounding
         z = sat((lp_y + 32) >>> 6, 16, clipped);
+        if (clipped && n < 0)
+          limited_in_warmup++;
+        if (clipped && n >= 0) begin
+          limited_samples++;
+          limited_in_segment[segment]++;
+        end
 
         // Window reducer
         if (n >= 0) begin
