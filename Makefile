@@ -73,7 +73,7 @@ function:
 
 # CONTINUOUS INTEGRATION
 CI_STEPS ?= model-test function random-start synth place check-floorplan early final check-routed scan-check xprop \
-  vt-share equiv latency clock-gates exceptions
+  vt-share equiv latency saturation clock-gates exceptions
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
 
@@ -96,7 +96,7 @@ check-routed: $(JTF_BUILD)/final/jtf.odb
 SIGNOFF_DIR := $(JTF_BUILD)/signoff-full
 .PHONY: signoff signoff-run
 signoff:
-	scripts/ci_steps.sh final check-routed signoff-run scan-check xprop vt-share equiv latency clock-gates \
+	scripts/ci_steps.sh final check-routed signoff-run scan-check xprop vt-share equiv latency saturation clock-gates \
 	  random-start exceptions ports hold-buffers bus-lengths
 
 # The whole run records its figures in runs/signoff.csv, which is committed with the layout's

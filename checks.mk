@@ -117,6 +117,16 @@ latency: $(NETLIST) $(VT_MODELS)
 	$(call bench_run,latency-rtl,$(RTL_SIM_FILES) $(BENCH_SOURCES),workload,,test $$failed -eq 0)
 	$(call bench_run,latency-netlist,$(NETLIST_SIM_FILES) $(BENCH_SOURCES),workload,$(SIM_GATE_OPTIONS),test $$failed -eq 0)
 
+# SATURATION RUN
+# The locked design list names version 1's runs, so the sign-off's bench and gate-level checks
+# never run the saturation run; it runs here on the RTL and on the layout's netlist.
+.PHONY: saturation
+
+saturation: BENCH_SHOW := ^(BENCH|MISMATCH|ERROR|FIGURE)
+saturation: $(NETLIST) $(VT_MODELS)
+	$(call bench_run,saturation-rtl,$(RTL_SIM_FILES) $(BENCH_SOURCES),saturation,,test $$failed -eq 0)
+	$(call bench_run,saturation-netlist,$(NETLIST_SIM_FILES) $(BENCH_SOURCES),saturation,$(SIM_GATE_OPTIONS),test $$failed -eq 0)
+
 # COLUMN CLOCK GATES
 # A monitor bound to the kit's clock gate cell and to the SRAM model checks
 # every column's port, SRAM and station clock against the SRAM accesses. It
