@@ -239,3 +239,72 @@ ports: $(TIMING_DEF) $(TIMING_SPEF) $(filter $(TIMING_LIB_DIR)/%,$(TIMING_SS_LIB
 	$(call port_run,shift,SS)
 	$(call port_run,shift,FF)
 	@PORT_TABLE=$(TIMING_DIR)/ports.tsv PORT_REPORT=$(TIMING_DIR)/ports.rpt tclsh scripts/port_report.tcl
+
+# CLOCK TREE
+# The flow's clock report on a routed layout, one corner per session, with the figures of both
+# corners then set side by side in clock.rpt and clock.tsv.
+define clock_run
+	@echo "clock report at $(1)"
+	@CLOCK_DEF=$(TIMING_DEF) CLOCK_SPEF=$(TIMING_SPEF) CLOCK_SDC=$(FUNC_SDC) CLOCK_CORNER=$(1) \
+	  CLOCK_LIBS="$(TIMING_$(1)_LIBS)" CLOCK_DIR=$(TIMING_DIR) \
+	  $(OPENROAD) -exit -no_splash scripts/clock_report.tcl > $(TIMING_DIR)/clock_$(1).log 2>&1 || \
+	  { tail -20 $(TIMING_DIR)/clock_$(1).log; exit 1; }
+endef
+
+.PHONY: clock-report clock-targets
+clock-report: $(TIMING_DEF) $(TIMING_SPEF) $(filter $(TIMING_LIB_DIR)/%,$(TIMING_SS_LIBS) $(TIMING_FF_LIBS))
+	@mkdir -p $(TIMING_DIR)
+	@rm -f $(TIMING_DIR)/clock_SS.tsv $(TIMING_DIR)/clock_FF.tsv $(TIMING_DIR)/clock.tsv
+	$(call clock_run,SS)
+	$(call clock_run,FF)
+	@CLOCK_TABLES="$(TIMING_DIR)/clock_SS.tsv $(TIMING_DIR)/clock_FF.tsv" CLOCK_DIR=$(TIMING_DIR) \
+	  tclsh scripts/clock_report.tcl
+
+# The targets read the reports of clock-report, ports and hold-buffers on the same layout, and
+# the clock power report, whose path must be given with the power of the tree that this one
+# replaces: make clock-targets CLOCK_POWER_REPORT=path CLOCK_POWER_BEFORE_MW=figure
+CLOCK_POWER_REPORT ?=
+CLOCK_POWER_BEFORE_MW ?=
+CLOCK_WEST_LEAD ?= 25
+HOLD_REPORT ?= $(dir $(HOLD_DEF))hold_buffers.rpt
+
+clock-targets:
+	python3 scripts/clock_targets.py --clock $(TIMING_DIR)/clock.tsv --ports $(TIMING_DIR)/ports.tsv \
+	  --hold $(HOLD_REPORT) --power "$(CLOCK_POWER_REPORT)" --power-before "$(CLOCK_POWER_BEFORE_MW)" \
+	  --west-lead $(CLOCK_WEST_LEAD)
+
+# CLOCK NETWORK POWER
+# The workload run on the RTL gives the share of clk cycles in which each clock gate pulses, over
+# the cycles that RUN_CYCLES counts. The power of the clk network of a routed layout is then
+# found at TT with those duties.
+POWER_DIR ?= build/power
+POWER_ACTIVITY ?= $(POWER_DIR)/gate_activity.tsv
+POWER_DEF ?= $(JTF_BUILD)/final/jtf.def
+POWER_SPEF ?= $(JTF_BUILD)/eco/jtf.spef
+POWER_OUT ?= $(POWER_DIR)/$(notdir $(JTF_BUILD))
+POWER_LIBS = $(HANDOFF_LIBS_tt)
+ACTIVITY_DIR := $(POWER_DIR)/activity
+ACTIVITY_SOURCES = $(RTL_SIM_FILES) $(BENCH_SOURCES) tests/power/jtf_gate_activity.sv
+ACTIVITY_CELL_LIBS = $(filter %.lib,$(call slow_libs,RVT)) $(filter %/$(SRAM_MASTER).lib,$(SLOW_LIBS))
+
+.PHONY: gate-activity clock-power
+gate-activity: $(POWER_DIR)/gate_activity.tsv
+
+$(POWER_DIR)/gate_activity.tsv: $(ACTIVITY_SOURCES) scripts/gate_activity.py
+	@rm -f $@
+	@mkdir -p $(ACTIVITY_DIR)
+	@printf '%s\n' $(ACTIVITY_SOURCES) > $(ACTIVITY_DIR)/files.f
+	@echo "gate activity of the workload run on the RTL"
+	@status=0; \
+	  $(call sim_run,$(ACTIVITY_DIR)/files.f,jtf_tb,+test=workload) > $(ACTIVITY_DIR)/workload.log 2>&1 || status=$$?; \
+	  python3 scripts/gate_activity.py --log $(ACTIVITY_DIR)/workload.log --status $$status --rtl $(CHECK_RTL_FILES) \
+	    --top $(DESIGN) --cell-libraries $(ACTIVITY_CELL_LIBS) --tsv $@
+
+clock-power: $(POWER_DEF) $(POWER_SPEF) $(POWER_ACTIVITY)
+	@mkdir -p $(POWER_OUT)
+	@echo "clock network power of $(POWER_DEF)"
+	@POWER_DEF=$(POWER_DEF) POWER_SPEF="$(POWER_SPEF)" POWER_SDC=$(FUNC_SDC) POWER_LIBS="$(POWER_LIBS)" \
+	  POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_OUT=$(POWER_OUT) POWER_REPORT=$(POWER_OUT)/clock_power.rpt \
+	  $(OPENROAD) -exit -no_splash scripts/clock_power.tcl > $(POWER_OUT)/clock_power.log 2>&1 || \
+	  { grep -v '^\[WARNING STA-1212\]' $(POWER_OUT)/clock_power.log | tail -20; exit 1; }
+	@cat $(POWER_OUT)/clock_power.rpt
