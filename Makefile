@@ -85,8 +85,9 @@ include checks.mk
 .PHONY: check-routed
 check-routed: $(JTF_BUILD)/final/jtf.odb
 	ROUTED_DB=$(JTF_BUILD)/final/jtf.odb \
-	  ROUTE_DRC="$(JTF_BUILD)/detail_route/route_drc.rpt $(wildcard $(JTF_BUILD)/eco/route_drc.rpt)" \
-	  ROUTED_SUMMARY=$(JTF_BUILD)/eco/summary.rpt \
+	  ROUTE_DRC="$(JTF_BUILD)/detail_route/route_drc.rpt $(wildcard $(JTF_BUILD)/eco/route_drc.rpt) \
+	    $(wildcard $(JTF_BUILD)/eco_second/route_drc.rpt)" \
+	  ROUTED_SUMMARY=$(JTF_BUILD)/eco_second/summary.rpt \
 	  $(PNR) -exit -no_splash scripts/check_routed.tcl > $(JTF_BUILD)/final/check_routed.log 2>&1; \
 	  status=$$?; grep -E '^(pass|open|FAIL| {6})|routed design' $(JTF_BUILD)/final/check_routed.log; exit $$status
 

@@ -196,7 +196,7 @@ bus-lengths: $(BUS_DEF)
 # arc carries a condition on its enables, and OpenSTA passes no edge through it while shift
 # holds scan_en, so the sequential libraries are read from copies without that condition.
 TIMING_DEF ?= $(JTF_BUILD)/final/jtf.def
-TIMING_SPEF ?= $(JTF_BUILD)/eco/jtf.spef
+TIMING_SPEF ?= $(JTF_BUILD)/eco_second/jtf.spef
 TIMING_DIR ?= $(CHECK_DIR)/timing
 TIMING_LIB_DIR ?= $(CHECK_DIR)/liberty
 EXCEPTION_SDCS ?= $(FUNC_SDC) $(SHIFT_SDC)
@@ -280,7 +280,7 @@ clock-targets:
 POWER_DIR ?= build/power
 POWER_ACTIVITY ?= $(POWER_DIR)/gate_activity.tsv
 POWER_DEF ?= $(JTF_BUILD)/final/jtf.def
-POWER_SPEF ?= $(JTF_BUILD)/eco/jtf.spef
+POWER_SPEF ?= $(JTF_BUILD)/eco_second/jtf.spef
 POWER_OUT ?= $(POWER_DIR)/$(notdir $(JTF_BUILD))
 POWER_LIBS = $(HANDOFF_LIBS_tt)
 ACTIVITY_DIR := $(POWER_DIR)/activity

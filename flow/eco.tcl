@@ -3,9 +3,9 @@ source flow/load.tcl
 source flow/scenes.tcl
 
 # TIMING ON EXTRACTED WIRES
-# The routed stage's own extraction is read, since extracting here would drop the router's
+# The input stage's own extraction is read, since extracting here would drop the router's
 # patches from the database that goes on.
-read_spef $::env(ROUTED_SPEF)
+read_spef [file rootname $::env(STAGE_INPUT)].spef
 report_tns
 report_wns
 report_worst_slack -max

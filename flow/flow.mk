@@ -16,6 +16,8 @@ export SLOW_LIBS = $(foreach vt,LVT RVT SLVT,$(call slow_libs,$(vt))) \
   $(PLATFORM_DIR)/lib/NLDM/$(SRAM_MASTER).lib
 fast_libs = $(subst _SS_,_FF_,$(call slow_libs,$(1)))
 export FAST_LIBS = $(foreach vt,LVT RVT SLVT,$(call fast_libs,$(vt)))
+typical_libs = $(subst _SS_,_TT_,$(call slow_libs,$(1)))
+export TYPICAL_LIBS = $(foreach vt,LVT RVT SLVT,$(call typical_libs,$(vt)))
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 export FLOW_THREADS ?= 8
 
@@ -81,31 +83,51 @@ DETAIL_PLACE_VARS = PLACE_SETUP_MARGIN REPEATER_SPACING WEST_INPUT_CELLS EAST_OU
 export CLOCK_WIRE_LAYER = M5
 export CLOCK_BUFFERS = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CLOCK_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
+export CLOCK_SPINE_BUFFER = BUFx16f_ASAP7_75t_L
+export CLOCK_TAP_BUFFER = BUFx12f_ASAP7_75t_L
+export CLOCK_LEAF_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
+export CLOCK_LEAF_LEVELS = 4
+export CLOCK_BANK_GATE = ICGx8DC_ASAP7_75t_L
+export CLOCK_TAP_FANOUT = 12
+export CLOCK_GROUP_MIN = 32
+export CLOCK_GROUP_MAX = 256
+export CLOCK_CHANNEL_REPEATERS = 1
+# Balancing steps, weakest first, and the tolerance of each net below a tap against the mean.
+export CLOCK_BALANCE_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+  BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CLOCK_BALANCE_GATES = ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx5_ASAP7_75t_L \
+  ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L
+export CLOCK_BALANCE_TOLERANCE = 6
+export CLOCK_BALANCE_ROUNDS = 12
+export WEST_INPUT_GATE = u_west.u_input_gate.u_cell
+export WEST_INPUT_LEAD = 25
+# Gate and copy sizes by the registers that they serve: up to 64, 256, and more.
+export CLOCK_GATE_SIZES = 64 ICGx2_ASAP7_75t_L 256 ICGx3_ASAP7_75t_L 100000 ICGx5_ASAP7_75t_L
 export CLOCK_TREE_ARGS ?=
 export PORT_BUFFER = BUFx4_ASAP7_75t_R
 export SRAM_CLOCK_PIN = clk
-export SRAM_CLOCK_LEAD = 130
-export PORT_INPUT_LEAD = 25
 export CTS_SETUP_MARGIN = 0
-export HOLD_MARGIN = 5
-CLOCK_TREE_VARS = FAST_LIBS PORT_BUFFER CLOCK_WIRE_LAYER CLOCK_BUFFERS CLOCK_ROOT_BUFFER CLOCK_TREE_ARGS SRAM_CLOCK_PIN \
-  SRAM_CLOCK_LEAD PORT_INPUT_LEAD CTS_SETUP_MARGIN HOLD_MARGIN HOLD_REPAIR_ARGS SCAN_CHAINS
+# Hold aims at sign-off's 5 ps plus the gap between the flow's extraction and sign-off's,
+# measured at 0.8 ps (SS) and 0.7 ps (FF) on the layout of the release scripts.
+export HOLD_MARGIN = 6
+CLOCK_TREE_VARS = FAST_LIBS TYPICAL_LIBS PORT_BUFFER CLOCK_WIRE_LAYER CLOCK_BUFFERS CLOCK_ROOT_BUFFER CLOCK_SPINE_BUFFER \
+  CLOCK_TAP_BUFFER CLOCK_LEAF_ROOT_BUFFER CLOCK_LEAF_LEVELS CLOCK_BANK_GATE CLOCK_TAP_FANOUT CLOCK_GROUP_MIN CLOCK_GROUP_MAX CLOCK_CHANNEL_REPEATERS CLOCK_BALANCE_BUFFERS \
+  CLOCK_BALANCE_GATES CLOCK_BALANCE_TOLERANCE CLOCK_BALANCE_ROUNDS WEST_INPUT_GATE WEST_INPUT_LEAD CLOCK_GATE_SIZES CLOCK_TREE_ARGS SRAM_CLOCK_PIN CTS_SETUP_MARGIN HOLD_MARGIN HOLD_REPAIR_ARGS SCAN_CHAINS
 ROUTE_FILES = flow/scenes.tcl flow/summary.tcl scripts/clock_report.tcl
 SCAN_ORDER_FILES = flow/scan_common.tcl flow/scan_order.tcl
 
 # GLOBAL ROUTE
 export ROUTE_ADJUSTMENT = 0.25
 export ROUTE_ADJUSTMENT_LOWEST = 0.5
-export ROUTE_SETUP_MARGIN = 0
-GLOBAL_ROUTE_VARS = FAST_LIBS ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_LOWEST ROUTE_SETUP_MARGIN HOLD_MARGIN HOLD_REPAIR_ARGS
+export ROUTE_SETUP_MARGIN = 20
+GLOBAL_ROUTE_VARS = FAST_LIBS TYPICAL_LIBS ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_LOWEST ROUTE_SETUP_MARGIN HOLD_MARGIN HOLD_REPAIR_ARGS
 
 # DETAILED ROUTE AND ECO
 export ROUTE_GUIDES = $(JTF_BUILD)/global_route/jtf.guide
 export EXTRACTION_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
-export ECO_SETUP_MARGIN = 0
-DETAIL_ROUTE_VARS = FAST_LIBS ROUTE_GUIDES EXTRACTION_RULES
-export ROUTED_SPEF = $(JTF_BUILD)/detail_route/jtf.spef
-ECO_VARS = FAST_LIBS EXTRACTION_RULES ROUTED_SPEF ECO_SETUP_MARGIN HOLD_MARGIN HOLD_REPAIR_ARGS PORT_BUFFER
+export ECO_SETUP_MARGIN = 20
+DETAIL_ROUTE_VARS = FAST_LIBS TYPICAL_LIBS ROUTE_GUIDES EXTRACTION_RULES
+ECO_VARS = FAST_LIBS TYPICAL_LIBS EXTRACTION_RULES ECO_SETUP_MARGIN HOLD_MARGIN HOLD_REPAIR_ARGS PORT_BUFFER
 
 # FINAL
 # Each threshold flavour has its own fillers, so that the implant runs on beside its cells.
@@ -144,13 +166,14 @@ $(eval $(call flow_stage,detail_place,$(JTF_BUILD)/scan_stitch/jtf.odb,$(JTF_BUI
 $(eval $(call flow_stage,clock_tree,$(JTF_BUILD)/detail_place/jtf.odb,$(JTF_BUILD)/detail_place/jtf.def $(ROUTE_FILES) $(SCAN_ORDER_FILES) flow/port_buffers.tcl,$(CLOCK_TREE_VARS)))
 $(eval $(call flow_stage,global_route,$(JTF_BUILD)/clock_tree/jtf.odb,$(JTF_BUILD)/clock_tree/jtf.def $(ROUTE_FILES),$(GLOBAL_ROUTE_VARS)))
 $(eval $(call flow_stage,detail_route,$(JTF_BUILD)/global_route/jtf.odb,$(JTF_BUILD)/global_route/jtf.def $(ROUTE_GUIDES) $(ROUTE_FILES),$(DETAIL_ROUTE_VARS)))
-$(eval $(call flow_stage,eco,$(JTF_BUILD)/detail_route/jtf.odb,$(JTF_BUILD)/detail_route/jtf.def $(ROUTED_SPEF) $(ROUTE_FILES) flow/port_buffers.tcl,$(ECO_VARS)))
-$(eval $(call flow_stage,final,$(JTF_BUILD)/eco/jtf.odb,$(JTF_BUILD)/eco/jtf.def flow/stream_gds.py,$(FINAL_VARS)))
+$(eval $(call flow_stage,eco,$(JTF_BUILD)/detail_route/jtf.odb,$(JTF_BUILD)/detail_route/jtf.def $(JTF_BUILD)/detail_route/jtf.spef $(ROUTE_FILES) flow/port_buffers.tcl,$(ECO_VARS)))
+$(eval $(call flow_stage,eco_second,$(JTF_BUILD)/eco/jtf.odb,$(JTF_BUILD)/eco/jtf.def $(JTF_BUILD)/eco/jtf.spef flow/eco.tcl $(ROUTE_FILES) flow/port_buffers.tcl,$(ECO_VARS)))
+$(eval $(call flow_stage,final,$(JTF_BUILD)/eco_second/jtf.odb,$(JTF_BUILD)/eco_second/jtf.def flow/stream_gds.py,$(FINAL_VARS)))
 
 PLACED_DEF = $(JTF_BUILD)/detail_place/jtf.def
 
 .PHONY: floorplan place placed-timing check-floorplan placed-picture route final routed-picture \
-  congestion-picture FORCE
+  congestion-picture clock-picture FORCE
 FORCE:
 
 floorplan: $(JTF_BUILD)/power_grid/jtf.odb
@@ -170,6 +193,10 @@ check-floorplan: $(JTF_BUILD)/detail_place/jtf.odb
 routed-picture: $(JTF_BUILD)/final/jtf.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(JTF_BUILD)/final/jtf.def ROUTED_PICTURE=$(CURDIR)/doc/jtf_routed.png \
 	  PICTURE_RESOLUTION=0.8 $(OPENROAD) -exit -no_splash flow/route_pictures.tcl > $(JTF_BUILD)/final/picture.log 2>&1
+
+clock-picture: $(JTF_BUILD)/final/jtf.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(JTF_BUILD)/final/jtf.def CLOCK_PICTURE=$(CURDIR)/doc/jtf_clock.png \
+	  PICTURE_RESOLUTION=0.8 $(OPENROAD) -exit -no_splash flow/route_pictures.tcl > $(JTF_BUILD)/final/clock_picture.log 2>&1
 
 congestion-picture: $(JTF_BUILD)/global_route/jtf.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(JTF_BUILD)/global_route/jtf.def \

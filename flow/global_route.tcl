@@ -18,10 +18,12 @@ report_worst_slack -max
 report_worst_slack -min
 
 # REPAIR ON ROUTED ESTIMATES
+# Hold is repaired once, in the ECO stage on the extracted wires. This estimate takes the
+# clock's double-width lines at single width and sets the banks' clock up to 80 ps late, so
+# hold repair here would pad the bank inputs for nothing.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt

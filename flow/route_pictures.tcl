@@ -40,5 +40,16 @@ set view {
     gui::set_display_controls "Misc/Instances/Pins" visible true
     save_image -resolution $::env(PICTURE_RESOLUTION) $::env(ROUTED_PICTURE)
   }
+  if {[info exists ::env(CLOCK_PICTURE)]} {
+    # Clock wires alone over the cells, with the tree's own cells highlighted.
+    gui::set_display_controls "Nets/*" visible false
+    gui::set_display_controls "Nets/Clock" visible true
+    gui::set_display_controls "Shape Types/*" visible true
+    gui::set_display_controls "Instances/StdCells/*" visible false
+    gui::set_display_controls "Instances/Macro" visible true
+    select -type Inst -name clk_* -highlight 0
+    select -type Inst -name *gate* -highlight 1
+    save_image -resolution $::env(PICTURE_RESOLUTION) $::env(CLOCK_PICTURE)
+  }
 }
 gui::show $view false

@@ -102,11 +102,11 @@ while {[llength $pending]} {
       dict set buffer_duty $cell_name $duty
       lappend pending [list [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]] $duty]
     } elseif {[string match ICG* $master] && [get_property $pin lib_pin_name] eq "CLK"} {
-      # A clone of a gate, named after it with a suffix such as _clone_3, takes its original's
+      # A clone of a gate, named after it with a suffix such as _clone_3_upper, takes its original's
       # duty, since both see the same enable.
       set original $cell_name
       if {![dict exists $gate_duty $original]} {
-        regsub {(_clone_?[0-9]+)+$} $cell_name "" original
+        regsub {_clone_[0-9a-z_]+$} $cell_name "" original
         if {$original ne $cell_name && [dict exists $gate_duty $original]} {
           lappend clones $cell_name
         }
@@ -256,7 +256,10 @@ proc network_power {gates_open} {
     dict set result wire_cap [expr {[dict get $result wire_cap] + $wire}]
     dict set result sink_cap [expr {[dict get $result sink_cap] + $sink_cap}]
   }
-  dict set result total [expr {[dict get $result buffers] + [dict get $result gates] + [dict get $result wires]}]
+  # The tree's own input pins load the clock nets like the wires do, so they count with them;
+  # only the register and bank pins stay out of the total.
+  dict set result total [expr {[dict get $result buffers] + [dict get $result gates] + [dict get $result wires] + \
+    [dict get $result inputs]}]
   return $result
 }
 
@@ -321,15 +324,15 @@ foreach {label key} {"tree buffers and inverters, internal + leakage" buffers
 }
 say [format "%-44s %10s %10s" "sink pins, switching (not in the total)" [milliwatts [dict get $measured sinks]] \
   [milliwatts [dict get $full sinks]]]
-say [format "%-44s %10s %10s" "tree input pins, switching (not in the total)" [milliwatts [dict get $measured inputs]] \
+say [format "%-44s %10s %10s" "tree input pins, switching" [milliwatts [dict get $measured inputs]] \
   [milliwatts [dict get $full inputs]]]
 say ""
 say "activity check: $checked buffers below a gate, internal power over the ungated figure within\
   [format %.2f [expr {abs($worst_ratio - 1.0) * 100}]]% of their duty; [lindex $example 0] at duty\
   [format %.3f [lindex $example 1]]: [format %.3f [expr {[dict get $measured_internal [lindex $example 0]] * 1e6}]] uW\
   against [format %.3f [expr {[dict get $full_internal [lindex $example 0]] * 1e6}]] uW ungated"
-say "clock power with the sink and tree input pins added (not the total):\
-  [milliwatts [expr {[dict get $measured total] + [dict get $measured sinks] + [dict get $measured inputs]}]] mW"
-say "clock power at 100% gate duty (tree buffers, gates, clock wires): [milliwatts [dict get $full total]] mW"
-say "clock network power (tree buffers, gates, clock wires): [milliwatts [dict get $measured total]] mW"
+say "clock power with the sink pins added (not the total):\
+  [milliwatts [expr {[dict get $measured total] + [dict get $measured sinks]}]] mW"
+say "clock power at 100% gate duty (tree buffers, gates, clock nets without sink pins): [milliwatts [dict get $full total]] mW"
+say "clock network power (tree buffers, gates, clock nets without sink pins): [milliwatts [dict get $measured total]] mW"
 close $report

@@ -291,7 +291,7 @@ while {[llength $pending]} {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
     if {[string match ICG* $master]} {
-      set kind [expr {[regexp {_clone_[0-9]+$} $name] ? "clone" : "gate"}]
+      set kind [expr {[regexp {_clone_[0-9a-z_]+$} $name] ? "clone" : "gate"}]
     } elseif {[regexp {^(BUF|HB)} $master]} {
       set kind buffer
     } elseif {[string match INV* $master]} {

@@ -13,7 +13,7 @@ PORT_TOLERANCE = 5.0
 POWER_SAVING = 0.25
 HOLD_BUFFERS_MAX = 1172
 
-POWER_LINE = re.compile(r"^clock network power \(tree buffers, gates, clock wires\): ([0-9.]+) mW$")
+POWER_LINE = re.compile(r"^clock network power \(tree buffers, gates, clock nets without sink pins\): ([0-9.]+) mW$")
 HOLD_LINE = re.compile(r"^all hold buffers\s+([0-9]+)$")
 
 
