@@ -183,104 +183,146 @@ VSS (0.85%), at a cluster of clock gates. Scaled to the 260 mW budget that is
 about 1.9%, inside the 3% (21 mV) limit of each rail. The figure is an
 estimate until the routed layout is analysed with the workload's activity.
 
-Clock structure plan
---------------------
+Clock structure
+---------------
 
-The tree is built in the clock tree stage. The floorplan fixes where its
-sources and loads are.
+``clk`` is distributed by a tree that the clock tree stage builds by script
+from the floorplan (``flow/clock_tree.tcl``). The script finds the banks, the
+band and the channels by query, places and fixes the upper levels, groups the
+registers, and leaves only the levels nearest the registers to the tree
+builder. ``pclk`` keeps a small tree of its own from the builder.
 
-* ``clk`` enters at the middle of the north edge, above the back-to-back banks
-  of columns 3 and 4, and reaches the band over the north row. The trunk runs
-  down over the banks on M7 to the middle of the band and splits along the
-  band on M6, east and west.
-* Each column's clock gates (``u_port_gate``, ``u_sram_gate`` and
-  ``u_station_gate`` under ``u_xbar``) sit in the middle of the band under
-  their column (column 0's under column 1 in run place-7), and their branches
-  run up and down the channels on M5 and M7. The SRAM clock pins are at the
-  far ends of the channels, about 200 um from the gates, next to the address
-  pins and the bank input registers.
-* The SRAM clock must reach the bank ahead of the bank input registers, which
-  gives the hold margin at the SRAM inputs (50 ps, derated) without thousands
-  of delay buffers. The plan's 25 to 45 ps proved short at FF; the lead as
-  built is given under Clock tree.
-* Each lane has one clock gate with about 4,200 registers behind it, and the
-  tree builder must split that branch into clusters.
-* Clock wires are estimated with M5's resistance and are routed on M4 to M7,
-  with double width and spacing on the trunk.
-* ``pclk`` drives about 430 registers of the APB register file and gets a
-  small tree of its own.
+Levels
+~~~~~~
 
-Clock tree
-----------
+==================== ======================================================= =============
+level                place                                                   cells
+==================== ======================================================= =============
+root                 top of column 4's channel, the channel nearest the      1
+                     ``clk`` pin (x 227.3 um); there is no row under the pin
+trunk and foot       down column 4's channel on M7 to the band, then west on 1
+                     M6 to the middle of the die (x 219.24 um), about 240 um;
+                     the foot buffer stands there in the middle of the band
+spine halves         x 110.70 and 327.78 um, 108.5 um from the foot           2
+spine quarters       x 56.43, 164.97, 273.51 and 382.05 um, 54.3 um further   4
+column buffers       under each channel's middle, 27.1 um further             8
+taps                 middles of the band's upper and lower halves of each    16 and more
+                     column, 25 um from the column buffer; a tap that would
+                     drive more than 12 loads gets further taps beside it
+gates, copies and    beside their tap in the band; at the centroid of their  about 230
+distribution buffers registers in a channel, reached through one repeater
+                     in the channel's middle
+leaf levels          built by the tree builder below each gate, copy and     about 1,240
+                     distribution buffer, then padded to one depth           and 380
+==================== ======================================================= =============
 
-The tree is built after detailed placement from LVT buffers, ``BUFx4f`` to
-``BUFx12f`` with a ``BUFx16f`` at the root. Clock wires are estimated with
-M5's resistance, and the skew of the tree is bounded to 30 ps. The SDC is then
-read again, which propagates the clocks and moves the port budgets onto the
-tree's mean arrival, and timing is repaired: setup at SS, hold at SS and FF
-with 5 ps of margin.
+Every tap is 190 um of spine from the foot (108.5 + 54.3 + 27.1), so the
+register side of the tree has the same wire length to every column. The
+spine and trunk nets carry a non-default rule of double width and spacing;
+the router keeps the default width on them (every segment is written as a
+taper in the DEF), so their delay is that of single-width M6 and M7.
 
-SRAM lead
-~~~~~~~~~
+Register groups
+~~~~~~~~~~~~~~~
 
-The plan joins each column's bank gate to the tree by hand, one buffer level
-nearer the root. We build the lead with the tree instead: every bank clock pin
-gets a clock latency of -130 ps before the tree is built, and the tree builder
-turns it into skew. The lead is made of cell and wire delay, so it shrinks at
-the fast corner to about half, and the fast corner is where the hold of the
-SRAM inputs binds (50 ps in the bank's view, plus 8 ps of uncertainty and the
-derate on the branches). A lead of 80 ps at SS gave 46 to 48 ps at FF (run
-route-3), which left about 2,100 hold buffers ahead of the bank inputs. At
-130 ps the lead is 65 to 75 ps at FF, and no buffer is left ahead of a bank
-input (run route-6). The
-bank inputs' setup loses the same lead, but a channel register drives its
-bank through one inverter and keeps more than 400 ps.
+Every ``clk`` register belongs to one group, given by its clock gate (or
+none), its column (nearest channel middle) and its place: the band's upper
+or lower half, or the north or south channel.
 
-Input port registers
-~~~~~~~~~~~~~~~~~~~~
+* A gate whose registers fall in more than one group, every lane gate among
+  them, gets one copy for each further group, named after it with the
+  group's column and place (``_clone_3_upper``). A copy takes the gate's
+  enable and test enable, so the copies are the same function, which the
+  equivalence check proves on the routed netlist. The gate itself keeps its
+  largest group.
+* The ungated registers of each group hang from a distribution buffer
+  (``clk_dist_*``), which takes the place that a gate takes for gated ones.
+* A band group of fewer than 32 registers joins the other half's group of
+  the same gate and column. A group of more than 256 registers is halved
+  across its longer side until each part is within that, so that the
+  builder's nets stay at one to three levels.
+* Gates and copies are sized by the registers that they serve (ICGx2 up to
+  64, ICGx3 up to 256, ICGx5 above).
 
-A data input may change at the mean clock arrival (the specification's
-minimum input delay is zero), and the west input registers sit behind their
-own clock gate at the far west end of the tree, where they arrive after the
-mean at FF. The registers that an input port reaches through buffers alone
-(the 128 record bits) therefore get a latency of -25 ps before the tree is
-built, the same way as the banks. Sign-off allows a port register 5% of the
-period (40 ps) from the mean at every corner, and a lead of 50 ps gave 45 ps
-at SS (run route-4), so the lead stays at 25 ps (24 ps at SS in run route-6).
+Equal depth and balance
+~~~~~~~~~~~~~~~~~~~~~~~
 
-Arrival by group on the routed layout of run route-6 at the ECO stage, late
-at SS and early at FF:
+The builder gives each net the levels that its spread and fanout need (one
+to three). Each net then gets level buffers after its gate until every
+register has the same number of cells below its tap, the channel repeater
+counted; every ``clk`` register has 11 cells between the ``clk`` pin and its
+clock pin. The nets are then balanced by size: a net whose mean arrival at
+SS is more than 6 ps from the mean over all registers gets its lowest level
+buffer (else its gate or distribution buffer) one size weaker or stronger,
+and the tree is timed again, up to twelve rounds. The west input registers
+aim 25 ps ahead of the mean instead.
 
-======================== ===== ======= ======= ======= =======
-group                    pins  SS mean SS skew FF mean FF skew
-======================== ===== ======= ======= ======= =======
-band registers           15636 647 ps  35 ps   339 ps  20 ps
-channel registers        1729  639 ps  31 ps   339 ps  27 ps
-bank clock pins          32    503 ps  8 ps    267 ps  9 ps
-``pclk`` registers       433   224 ps  7 ps    116 ps  3 ps
-======================== ===== ======= ======= ======= =======
+Banks
+~~~~~
 
-In every column the bank clock pins lead the channel registers by 131 to
-142 ps at SS and by 67 to 75 ps on average at FF (65 ps at the least).
-``scripts/clock_report.tcl`` writes these tables at every stage from the tree
-on.
+The bank clock pins are the farthest sinks from the band, at the far ends of
+the channels (215 um from the band's middle). The root drives, beside the
+foot, a bank buffer (``clk_bank_0``), whose halves (``clk_bank_1_*``) are
+placed as the spine's and drive one line buffer per channel in the band
+(``clk_bank_2_*``). Each line buffer drives the channel's bank gate, which
+stands at the south end of the channel beside the two south clock pins, and
+its copy at the north end. The gate is an ``ICGx8DC``, since it drives two
+clock pins of 25 fF each. The banks have 5 cells from the ``clk`` pin
+against the registers' 11, which gives their lead.
 
-* ``clk`` has 17,397 sinks and 2,136 tree buffers in 14 to 26 levels. The
-  lane gates, each with about 4,200 registers behind it, are reached well
-  before their registers, and the ungated registers wait for them.
-* ``pclk`` has 433 sinks and 27 buffers in five levels.
-* Timing repair at placement takes the buffer off ports whose logic can drive
-  the pin itself. The clock tree stage puts a buffer on every port whose net
-  meets a cell other than a buffer or inverter, and keeps it.
+Derivation
+~~~~~~~~~~
+
+The stage delays below were read on the routed layouts of the trial trees
+(runs/tree-1.rst) with the flow's extraction. Wire delay does not shrink at
+FF as cell delay does, and on ASAP7's single-width M6 and M7 (12 ohm/um) the
+240 um trunk alone costs about 50 ps at SS and 45 ps at FF.
+
+======================================== =========== ===========
+point                                    SS (ps)     FF (ps)
+======================================== =========== ===========
+root output                              39          18
+foot input, end of the trunk             93          64
+tap output                               265         156
+register, after gate and leaf levels     405 to 460  225 to 260
+bank line buffer output                  210 to 240  124 to 148
+bank clock pin                           345 to 365  205 to 220
+======================================== =========== ===========
+
+* Mean register arrival. The root, trunk and spine take about 265 ps at SS to
+  the taps, and the gate and three leaf levels about 160 ps more, so the
+  mean lies near 430 ps, inside the 480 ps target.
+* Bank lead. The bank path skips the spine's quarter, column and tap levels
+  and the gate and leaf levels of the registers, but has 430 um of wire from
+  the root to a bank pin against the registers' 240 + 190 um plus their
+  leaves. At SS the six cells that it skips give it 80 to 100 ps of lead; at
+  FF, where the cells are twice as fast and the wires are not, the lead over
+  the bank input registers is 30 to 45 ps, short of the 65 ps planned. The
+  hold that the bank inputs need (50 ps in the bank's view plus 8 ps of
+  uncertainty, less the register's clock-to-output and inverter of about
+  30 ps) is met with a lead of about 35 ps, so the columns with less lead get
+  hold buffers ahead of some bank inputs.
+* Port groups. The port budgets count from the mean register arrival. The
+  west input registers aim 25 ps ahead of it; every other port group's nets
+  aim at the mean within the balance's tolerance.
+* Total power. The layout of release 1.1's scripts (run before-1) drew
+  234.22 mW, of which the clock network took 7.781 mW at TT. The goal in
+  ``signoff/jtf.toml`` is 234.22 - 7.781 / 4 = 232.27 mW.
 
 Hold
 ~~~~
 
-Hold is repaired at the clock tree, global route and ECO stages to 5 ps of
-margin at SS and FF. The repair pads only the ends that miss that margin; by
-default it also padded ends that met it narrowly, which accounted for most of
-the 5,500 buffers of route-3's global route stage. ``make hold-buffers``
-counts the hold buffers of a layout by the endpoints that they serve:
+Hold is repaired on extracted wires only, in the ECO stage and in a second
+ECO round on its result, at SS, TT and FF, to 6 ps: sign-off's 5 ps plus the
+gap between the flow's extraction and sign-off's, which was 0.8 ps at SS and
+0.7 ps at FF on run before-1. The placement and global routing estimates put
+the bank clock pins up to 90 ps away from where the routed bank lines put
+them, so repair at those stages padded the bank inputs for nothing (4,660
+buffers in trial tree-5). The repair pads only the ends that miss the margin;
+by default it also padded ends that met it narrowly, which accounted for most
+of the 5,500 buffers of route-3's global route stage. ``make hold-buffers``
+counts the hold buffers of a layout by the endpoints that they serve
+(release 1.0's layouts):
 
 =============================== ============ ============
 endpoints served                route-3      route-6
@@ -336,7 +378,9 @@ extraction, because extracting it again would drop the router's patches from
 the database that goes on, and repairs what is left. Cells that repair
 neither adds nor resizes are locked, every net of a new or changed
 cell loses its wires, and the router takes those nets again from an
-incremental global route. The final stage fills every gap in the rows with
+incremental global route. A second ECO round (``eco_second``) repeats this on
+the first round's result and extraction, since the first round's hold
+buffers are timed on estimated wires until they are routed. The final stage fills every gap in the rows with
 fillers and decaps of the neighbouring threshold, and writes the DEF, the
 netlist and the GDS. The kit has no layout of the bank, so the GDS holds it
 as an empty cell, and sign-off takes it as its LEF pins.
@@ -442,46 +486,10 @@ therefore those measured on the routed layout by ``make bus-lengths``, which
 gives each bus's wire length by layer and its longest bit. Setup was met with
 the router's choice (run route-3, runs/busplan-1.rst).
 
-Release 1.1 ECO
----------------
+Release 1.1
+-----------
 
-Release 1.1 is made as a functional ECO on the routed database of release 1.0,
-so that the blocks around Spiraea-JTF keep its pins, outline and placement. The
-release's RTL and scripts are kept as they are, and ``make`` still rebuilds the
-release database; the ECO stages start from it (``eco.mk``, ``flow/eco_*.tcl``).
-Release 1.0 holds no spare cells, so every layer changes: this is an all-layer
-ECO, and a metal-only change is not possible on that layout.
-
-* The patched RTL (``eco/rtl.patch``) is synthesized as the release is. No
-  synthesis run keeps its structure under a change: 8,575 of the 19,910 register,
-  clock gate, macro and output endpoints come out in another structure. The patch
-  is therefore found by function. ``scripts/eco_cones.py`` simulates both
-  netlists on 65,536 random patterns, with every register output and input port
-  taking the same values in both, and takes every endpoint whose values differ
-  or which is new. That gives the 40 new registers and ``prdata[17:0]`` and
-  ``pslverr``, whose read decode is combinational. The final equivalence check of
-  the ECO netlist against the patched synthesis proves what the random patterns
-  only suggest.
-* The patch stage (``flow/eco_patch.tcl``) copies the patched synthesis's cone of
-  each of those endpoints into the database, from the release's register outputs
-  and input port buffers up to the register inputs and the output port buffers.
-  An inverting port buffer gets a new inverter beside it. The release gates of
-  the old cones that are left without load are removed with their nets.
-* Fillers and decaps leave for the placement and return in the final stage,
-  each under its own name and in its own place unless a new cell covers it. The
-  sign-off's placement check does not count fillers or decaps as start cells:
-  the ones that new cells cover are neither put back nor reported.
-* New cells start at the centre of their placed neighbours and are legalized
-  with every release cell locked. Each new register takes the scan twin of its
-  flop and joins a leaf net of its own clock or clock gate: the leaf whose sinks
-  lie nearest its data, with at most two new registers on one leaf. It is
-  stitched into a chain between two registers of that leaf, so the 16 chains
-  keep their clocks and their ends.
-* The repair stage (``flow/eco_repair.tcl``) repairs slew, setup and hold on the
-  extracted layout as the release's ECO stage does, with the release cells
-  locked, so that only the patch's cells and what repair adds are sized or moved.
-  The nets of every new or changed cell and every net whose pins changed are
-  routed again from an incremental global route.
-* ``signoff/jtf_eco.frozen.toml`` names each release cell that the stages remove
-  or resize, written by ``scripts/eco_except.py`` from the stages' change lists,
-  and ``make eco-except`` checks it against the lists of each rebuild.
+Release 1.1 added the saturation count as a functional ECO on release 1.0's
+routed database. Its patches, ECO stages and sign-off configuration stay in
+release 1.1's commit (d115fa6), from which it is rebuilt; from release 2.0 on
+the count is part of the RTL, and the layout is built from that RTL.

@@ -111,7 +111,7 @@ proc tree_cell {name cell x y} {
   set half_width [expr {[[master $cell] getWidth] / 2}]
   $inst setLocation [expr {$x - $half_width}] [expr {$y - $y % 270}]
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net
   return $inst
@@ -216,7 +216,7 @@ foreach gate $sram_gates {
   foreach pin {ENA SE} {
     [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
   }
-  set net [odb::dbNet_create $block [$gate getName]_clone_north]
+  set net [odb::dbNet_create $block [$gate getName]_clone_north_net]
   $net setSigType CLOCK
   [$clone findITerm GCLK] connect $net
   foreach load $north {
@@ -260,46 +260,32 @@ proc tap_of {column region} {
   return [dict get $::taps $column $half]
 }
 
-set channel_ys [dict create]
-set register_pins $ungated
-foreach gate $gates {
-  foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {[$load isInputSignal]} {
-      lappend register_pins $load
-    }
-  }
-}
-foreach iterm $register_pins {
-  set place [place_of $iterm]
-  if {![in_band [lindex $place 1]]} {
-    dict lappend channel_ys $place [lindex [$iterm getAvgXY] 2]
-  }
-}
+# A channel's line is laid when its first group is placed, towards that group's registers.
 set repeaters $::env(CLOCK_CHANNEL_REPEATERS)
 set line_ends [dict create]
 set channel_cells {}
-foreach place [lsort [dict keys $channel_ys]] {
-  lassign $place column region
-  set ys [dict get $channel_ys $place]
-  set target [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-  set tap [tap_of $column $region]
-  set start [lindex [$tap getLocation] 1]
-  set net [[$tap findITerm Y] getNet]
-  for {set step 1} {$step <= $repeaters} {incr step} {
-    set y [expr {($start + ($target - $start) * $step / ($repeaters + 1)) / 270 * 270}]
-    set inst [tree_cell clk_channel_${column}_${region}_$step $::env(CLOCK_TAP_BUFFER) [lindex $channels $column] $y]
-    drive $inst $net
-    set net [[$inst findITerm Y] getNet]
-    lappend channel_cells $inst
-  }
-  dict set line_ends $place $net
-}
-
-proc source_net {column region} {
+proc source_net {column region loads} {
   if {[in_band $region]} {
     return [[[tap_of $column $region] findITerm Y] getNet]
   }
-  return [dict get $::line_ends [list $column $region]]
+  set place [list $column $region]
+  if {![dict exists $::line_ends $place]} {
+    set ys [lmap load $loads {lindex [$load getAvgXY] 2}]
+    set target [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set tap [tap_of $column $region]
+    set start [lindex [$tap getLocation] 1]
+    set net [[$tap findITerm Y] getNet]
+    for {set step 1} {$step <= $::repeaters} {incr step} {
+      set y [expr {($start + ($target - $start) * $step / ($::repeaters + 1)) / 270 * 270}]
+      set inst [tree_cell clk_channel_${column}_${region}_$step $::env(CLOCK_TAP_BUFFER) \
+        [lindex $::channels $column] $y]
+      drive $inst $net
+      set net [[$inst findITerm Y] getNet]
+      lappend ::channel_cells $inst
+    }
+    dict set ::line_ends $place $net
+  }
+  return [dict get $::line_ends $place]
 }
 
 # CLOCK GATES UNDER THE TAPS
@@ -331,18 +317,24 @@ proc place_beside {inst column region} {
 
 # A band group smaller than the limit joins the group of the other half of the band in the
 # same column, so that few gate copies or distribution buffers serve a handful of registers.
+# A channel group stays, since joined to a band group it would stretch that group's net.
 proc merge_small {groups} {
   set merged $groups
   foreach place [dict keys $groups] {
     lassign $place column region
-    set other [list $column [expr {$region eq "upper" ? "lower" : "upper"}]]
-    if {![in_band $region] || ![dict exists $merged $place] || ![dict exists $merged $other]} {
+    set others [expr {$region in {north upper} ? [list upper lower] : [list lower upper]}]
+    if {![in_band $region] || ![dict exists $merged $place] ||
+        [llength [dict get $merged $place]] >= $::env(CLOCK_GROUP_MIN)} {
       continue
     }
-    set loads [dict get $merged $place]
-    if {[llength $loads] < $::env(CLOCK_GROUP_MIN) && [llength $loads] <= [llength [dict get $merged $other]]} {
-      dict set merged $other [concat [dict get $merged $other] $loads]
-      dict unset merged $place
+    foreach other $others {
+      set target [list $column $other]
+      if {$other ne $region && [dict exists $merged $target] && \
+          [llength [dict get $merged $target]] >= [llength [dict get $merged $place]]} {
+        dict set merged $target [concat [dict get $merged $target] [dict get $merged $place]]
+        dict unset merged $place
+        break
+      }
     }
   }
   return $merged
@@ -417,7 +409,7 @@ foreach gate $gates {
       foreach pin {ENA SE} {
         [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
       }
-      set net [odb::dbNet_create $block ${name}_clone_$suffix]
+      set net [odb::dbNet_create $block ${name}_clone_${suffix}_net]
       $net setSigType CLOCK
       [$inst findITerm GCLK] connect $net
       foreach load $loads {
@@ -426,7 +418,7 @@ foreach gate $gates {
       }
       incr clones
     }
-    [$inst findITerm CLK] connect [source_net $column $region]
+    [$inst findITerm CLK] connect [source_net $column $region $loads]
     place_group $inst $column $region $loads
     lappend leaf_nets $net
     dict set line_cells [$net getName] [expr {[in_band $region] ? 0 : $repeaters}]
@@ -445,7 +437,7 @@ set by_place [split_large [merge_small $by_place]]
 foreach place [lsort [dict keys $by_place]] {
   lassign $place column region
   set inst [tree_cell clk_dist_[join $place _] $::env(CLOCK_TAP_BUFFER) 0 0]
-  drive $inst [source_net $column $region]
+  drive $inst [source_net $column $region [dict get $by_place $place]]
   set net [[$inst findITerm Y] getNet]
   dict set line_cells [$net getName] [expr {[in_band $region] ? 0 : $repeaters}]
   foreach load [dict get $by_place $place] {
@@ -539,7 +531,7 @@ set padded 0
 foreach net $register_nets {
   for {set level [dict get $depth [$net getName]]} {$level < $deepest} {incr level} {
     insert_buffer -buffer_cell $::env(CLOCK_TAP_BUFFER) -net [$net getName] -buffer_name clk_level \
-      -net_name clk_level
+      -net_name clk_level_net
     incr padded
   }
 }
@@ -668,9 +660,13 @@ estimate_parasitics -placement
 report_clock_latency
 
 # REPAIR
+# The chains stitched along the tree end where the tree's order ends, and a chain's last link
+# to its scan_out buffer can cross the die unbuffered; left so, setup repair read about -1 ns
+# on it and resized some 37,000 cells. Slew and wire repair comes first.
 # Hold is repaired in the ECO stage on the extracted wires. The placement estimate puts the
 # bank clock up to 90 ps away from where the routed bank lines put it, so hold repair here
 # would pad the bank inputs for nothing.
+repair_design
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
 detailed_placement
 check_placement
