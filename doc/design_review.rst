@@ -7,8 +7,10 @@ with a concrete failing case. A second reading of the plan against the
 requirements gave the cases S1 to S4. After those fixes the specification
 was reviewed again in the same way, which gave V1 to V7. The plan of release
 1.1, the saturation count made as an ECO, was reviewed against the released
-design's documents, which gave E1 to E4. The plan was changed for every
-finding, and the last column names the test or run that covers it.
+design's documents, which gave E1 to E4, and the clock network of release 2.0
+against the physical notes, the clock script and the floorplan, which gave C1
+to C5. The plan was changed for every finding, and the last column names the
+test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -169,3 +171,28 @@ finding, and the last column names the test or run that covers it.
      - serious
      - Release and ECO configurations include one common file whose merged effect on ``jtf`` is unchanged; the ECO adds the count's qualified crossing.
      - ECO sign-off: ``crossings``, ``lock`` and ``constrained``
+   * - C1
+     - Gated and ungated leaves under one tap differ by a clock gate stage (42 to 98 ps at SS), so skew is at least 42 ps, and the tree builder does not balance gated branches listed by net.
+     - serious
+     - Every register has the same number of cells below its tap: a distribution buffer stands where a gate or copy stands for a neighbouring group, level buffers fill each builder net up to the deepest, and the nets are then balanced by size. The mean arrival target follows from the stage count.
+     - clock report at every stage from the tree on (cells below each tap, skew at SS and FF, arrival by group); ``make clock-targets``; sign-off's ``clocks`` and ``slack``. Equal depth holds (11 cells to every register); the balance leaves 60 to 90 ps of skew against the 35 ps target (runs/tree-1.rst)
+   * - C2
+     - Port registers leave the mean: the east ready inputs reach ungated registers, which under gated-majority leaves would stand about 55 ps early, so setup falls to about -35 ps and port skew passes 40 ps.
+     - serious
+     - Every port group's nets aim at the mean arrival within the balance's tolerance, the west inputs 25 ps ahead of it.
+     - ``make ports`` and ``make clock-targets`` (each group's offset from the mean at SS and FF); sign-off's ``slack`` and port skew
+   * - C3
+     - The bank clock pin is the farthest pin from the band, so a branch from the column's tap gains only a leaf level, and a lead of 46 to 48 ps at FF needed about 2,100 hold buffers at the bank inputs.
+     - serious
+     - The bank lead is budgeted per column. The bank gates are fed from the root through their own halves and line buffers of equal length, skipping the spine's quarter, column and tap levels and the registers' gate and leaf levels. The plan's fallback, bank input registers taking their leaf from beyond the bank pin, was not built: with the registers' depth below it, those registers would arrive about 60 ps after the others' mean.
+     - clock report (bank lead over each bank's input registers by column at SS and FF, hold buffers in their cones); ``make hold-buffers``. The lead at FF stays at 25 to 45 ps, short of 65 ps, because the bank path is dominated by wire, which does not speed up at FF (runs/tree-1.rst)
+   * - C4
+     - Hold repair ran at SS and FF only, to 5 ps, and sign-off reads less than the flow's extraction, so +5 ps at sign-off is out of reach; TT is never repaired.
+     - serious
+     - Hold repair has a TT scene beside SS and FF and a margin of 6 ps, sign-off's 5 ps and the measured gap of 0.8 ps (run before-1), and runs on extracted wires only, in two ECO rounds, since the estimates of the long clock lines were off by up to 90 ps.
+     - sign-off's ``slack`` (hold at SS, TT and FF, both modes); ``make hold-buffers``
+   * - C5
+     - There is no channel between columns 3 and 4 and no row under the ``clk`` pin, so the root buffer and trunk have no site.
+     - minor
+     - The root stands at the top of column 4's channel, the nearest to the pin; the trunk runs down that channel and along the band to the foot in the middle of the die.
+     - clock report (the tree's cells by name); the clock picture doc/jtf_clock.png

@@ -70,7 +70,7 @@ Known weaknesses
 Release 1.1
 ===========
 
-Release 1.1 adds the saturation count: ``SATURATED`` at 0x07C and version 2 in
+Release 1.1 added the saturation count: ``SATURATED`` at 0x07C and version 2 in
 ``ID`` (doc/interface.rst, Saturation count). It is a functional ECO on the
 routed database of release 1.0, which stays buildable as it is: the release's
 RTL, bench, model and scripts are unchanged, and ``make`` rebuilds its
@@ -123,3 +123,21 @@ Known weaknesses
 * No drawn mutant of sign-off's draw lands in the new logic but one; hand-made
   faults in a scratch copy (runs/eco-1.rst gives where) each failed the bench.
 * The release 1.0 survivor stays: a station clock gate's enable stuck at 1.
+
+Rebuilding releases 1.0 and 1.1
+===============================
+
+Each release is rebuilt from its own commit: a clean checkout of faa8957
+(release 1.0) or d115fa6 (release 1.1), then ``make signoff`` and ``make
+handoff``. A release's ``signoff lock`` compares the checkout with the
+specification lock that stood at that release. The lock now holds release
+1.1's function folded into the RTL and bench, so the lock check of an older
+commit fails against today's lock, and passes against the lock of its time.
+
+Release 2.0
+===========
+
+Release 2.0 has release 1.1's function, with the saturation count folded into
+the RTL, the bench and the reference model, and a new layout of the same
+outline and pins whose ``clk`` network is designed from the floorplan
+(doc/physical.rst, Clock structure).

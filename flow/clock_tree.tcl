@@ -179,17 +179,17 @@ for {set column 0} {$column < $columns} {incr column} {
 # channel beside the clock pins that it serves. The banks skip the
 # spine, tap and leaf levels of the registers, which gives their lead.
 set bank_row [expr {$band_middle + 4 * 270}]
-set bank_0 [tree_cell clk_bank_0 $::env(CLOCK_SPINE_BUFFER) $die_middle $bank_row]
+set bank_0 [tree_cell clk_bank_0 $::env(CLOCK_BANK_BUFFER) $die_middle $bank_row]
 drive $bank_0 [[$root findITerm Y] getNet]
 set bank_1 {}
 foreach side {0 1} {
-  set inst [tree_cell clk_bank_1_$side $::env(CLOCK_SPINE_BUFFER) [lindex $halves $side] $bank_row]
+  set inst [tree_cell clk_bank_1_$side $::env(CLOCK_BANK_BUFFER) [lindex $halves $side] $bank_row]
   drive $inst [[$bank_0 findITerm Y] getNet]
   lappend bank_1 $inst
 }
 set bank_2 {}
 for {set column 0} {$column < $columns} {incr column} {
-  set inst [tree_cell clk_bank_2_$column $::env(CLOCK_SPINE_BUFFER) [lindex $channels $column] $bank_row]
+  set inst [tree_cell clk_bank_2_$column $::env(CLOCK_BANK_BUFFER) [lindex $channels $column] $bank_row]
   drive $inst [[[lindex $bank_1 [expr {$column / 4}]] findITerm Y] getNet]
   lappend bank_2 $inst
 }
@@ -436,7 +436,7 @@ foreach iterm $ungated {
 set by_place [split_large [merge_small $by_place]]
 foreach place [lsort [dict keys $by_place]] {
   lassign $place column region
-  set inst [tree_cell clk_dist_[join $place _] $::env(CLOCK_TAP_BUFFER) 0 0]
+  set inst [tree_cell clk_dist_[join $place _] $::env(CLOCK_DIST_BUFFER) 0 0]
   drive $inst [source_net $column $region [dict get $by_place $place]]
   set net [[$inst findITerm Y] getNet]
   dict set line_cells [$net getName] [expr {[in_band $region] ? 0 : $repeaters}]
@@ -530,7 +530,7 @@ foreach net $register_nets {
 set padded 0
 foreach net $register_nets {
   for {set level [dict get $depth [$net getName]]} {$level < $deepest} {incr level} {
-    insert_buffer -buffer_cell $::env(CLOCK_TAP_BUFFER) -net [$net getName] -buffer_name clk_level \
+    insert_buffer -buffer_cell $::env(CLOCK_LEVEL_BUFFER) -net [$net getName] -buffer_name clk_level \
       -net_name clk_level_net
     incr padded
   }

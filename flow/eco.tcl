@@ -49,7 +49,11 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+set sram_clocks [get_pins -of_objects [get_cells -filter "ref_name == $::env(SRAM_MASTER)" *] \
+  -filter "name == $::env(SRAM_CLOCK_PIN)"]
+set_clock_uncertainty -hold [expr {8 + $::env(BANK_HOLD_GAP)}] $sram_clocks
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)
+set_clock_uncertainty -hold 8 $sram_clocks
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
