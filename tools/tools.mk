@@ -11,7 +11,7 @@ PNR_VERSION := $(shell $(PNR) -version 2>/dev/null)
 
 # Tree builder options: a 30 ps skew bound, and the banks' negative latency built as skew,
 # which clocks the banks ahead of their input registers.
-export CLOCK_TREE_ARGS = -max_skew 30 -sink_clustering_size 32 -sink_clustering_max_diameter 60
+export CLOCK_TREE_ARGS = -max_skew 30 -sink_clustering_size 48 -sink_clustering_max_diameter 80
 
 # Hold repair pads only the ends that miss the hold margin; by default it also pads ends that
 # meet it narrowly.
