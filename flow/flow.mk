@@ -134,10 +134,13 @@ export ECO_SETUP_MARGIN = 20
 DETAIL_ROUTE_VARS = FAST_LIBS TYPICAL_LIBS ROUTE_GUIDES EXTRACTION_RULES
 # Sign-off's extraction reads the bank clock lines slower than the flow's: on the layout of
 # run tree-15 a bank input's hold slack at FF was +8.4 ps in the flow and -1.8 ps at sign-off.
-# Hold repair in the ECO stages counts that gap at the bank clock pins.
+# On tree-16 an input port's register read -2.4 ps at sign-off after repair to 6 ps in the flow.
+# Hold repair in the ECO stages counts those gaps at the bank clock pins and at the clock pins
+# of the registers behind input ports.
 export BANK_HOLD_GAP = 11
+export PORT_HOLD_GAP = 10
 ECO_VARS = FAST_LIBS TYPICAL_LIBS EXTRACTION_RULES ECO_SETUP_MARGIN HOLD_MARGIN HOLD_REPAIR_ARGS PORT_BUFFER \
-  BANK_HOLD_GAP SRAM_CLOCK_PIN
+  BANK_HOLD_GAP PORT_HOLD_GAP SRAM_CLOCK_PIN
 
 # FINAL
 # Each threshold flavour has its own fillers, so that the implant runs on beside its cells.

@@ -6,7 +6,7 @@ run before-1's netlist (same RTL and placement scripts), with the script of
 the moment, and were judged with the clock report at the clock tree stage
 (placement estimate, "est") and, where they went on, at global routing
 ("GR") or on the extracted layout after the ECO stage ("real"). They ran on 4
-to 6 threads; the layout of record is rebuilt on 8 (run tree-14).
+to 6 threads; the layout of record is rebuilt on 8 (run tree-16).
 
 Trials
 ------
@@ -91,5 +91,48 @@ worst setup, SS (flow)           +4.1 ps         +39.0 ps        +14.1 ps
 ================================ =============== =============== ===============
 
 Trial 13b met more of the lead but lost setup below the +17 ps target, so
-trial 13's settings were kept. Not judged on the trials: sign-off, clock
-power, the project's own function checks; run tree-14 has them.
+trial 13's settings were kept.
+
+Sign-off of trial 13 and clock power
+------------------------------------
+
+Trial 13, rebuilt on 8 threads as run tree-15 (commit 0e90f43), went to a whole
+sign-off from a clean checkout. Its ``equiv``, ``gatesim``, ``crossings``,
+``clocks``, ``lvs``, ``ir`` and ``mutants`` passed, with the gate copies in the
+netlist, and ``slack`` failed on bank input hold at FF::
+
+   fail hold/func/FF: -0.00176 ns (at least 0), gen_bank[12].u_bank.data[22]$_DFF_P_/QN
+        to gen_bank[12].u_bank.u_sram/wd_in[22]; 56 of 36471 endpoints miss
+
+The flow read +8.4 ps on the same path. Sign-off's extraction, from the same
+rules with coupling, reads the bank path's long lines slower: the bank clock
+pin at 264.7 ps at FF against the register's 263.7 ps. The run was stopped
+there. Its clock network measured 9.396 mW at TT (``make clock-power``), more
+than before-1's 7.781 mW: 1,221 of its 1,683 tree buffers were ``BUFx12f``
+against 495 of 1,827 before, and its 189 gates and copies took 0.26 mW
+against 0.06 mW.
+
+The trials that followed sized the tree for power, each rebuilt from the same
+placement:
+
+===== ====================================================== ======== ====== ======== ========== ======== ==========
+trial change from tree-15                                     power    skew   tree     bank lead  hold     hold
+                                                              (mW)     SS     buffers  FF, least  buffers  ahead of
+                                                                       (ps)                                banks
+===== ====================================================== ======== ====== ======== ========== ======== ==========
+P1    level buffers BUFx3, distribution BUFx6f, gates ICGx1   8.374    70     1,741    30.5       821      387
+      to ICGx3
+P2    and leaves BUFx4f to BUFx8 in clusters of 48, groups    6.575    92     1,661    25.1       250      201
+      halved above 1,024, three levels
+P3    and spine, bank buffers BUFx12f, bank gates ICGx5,      6.139    95     1,613    5.6        2,975    2,938
+      taps and leaves BUFx6f at most, level buffers BUFx2
+P4    trial P3 with the bank path at BUFx16f and ICGx8DC      not run  93     1,612    5.6        2,635    2,514
+P5    trial P4 with taps and leaves up to BUFx8               6.293    96     1,607    21.8       861      734
+===== ====================================================== ======== ====== ======== ========== ======== ==========
+
+Trial P2's settings, with the bank hold gap counted in hold repair, are run
+tree-16. The power target (at most 5.836 mW, a quarter below before-1) was
+missed by every sizing: the clock wires alone take 2.06 mW (before-1: 2.01),
+the builder's leaf level is most of the buffers' 3.42 mW, and the gate copies
+add 0.17 mW. The smaller trees (P3 to P5) lost the bank lead with their
+smaller cells and paid for it in hold buffers.
