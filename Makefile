@@ -98,7 +98,7 @@ SIGNOFF_DIR := $(JTF_BUILD)/signoff-full
 .PHONY: signoff signoff-run
 signoff:
 	scripts/ci_steps.sh final check-routed signoff-run scan-check xprop vt-share equiv latency saturation clock-gates \
-	  random-start exceptions ports hold-buffers bus-lengths
+	  random-start exceptions ports hold-buffers bus-lengths clock-report clock-power clock-targets
 
 # The whole run records its figures in runs/signoff.csv, which is committed with the layout's
 # scripts that made them. A release run compares its figures with that file instead:

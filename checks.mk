@@ -260,11 +260,11 @@ clock-report: $(TIMING_DEF) $(TIMING_SPEF) $(filter $(TIMING_LIB_DIR)/%,$(TIMING
 	@CLOCK_TABLES="$(TIMING_DIR)/clock_SS.tsv $(TIMING_DIR)/clock_FF.tsv" CLOCK_DIR=$(TIMING_DIR) \
 	  tclsh scripts/clock_report.tcl
 
-# The targets read the reports of clock-report, ports and hold-buffers on the same layout, and
-# the clock power report, whose path must be given with the power of the tree that this one
-# replaces: make clock-targets CLOCK_POWER_REPORT=path CLOCK_POWER_BEFORE_MW=figure
-CLOCK_POWER_REPORT ?=
-CLOCK_POWER_BEFORE_MW ?=
+# The targets read the reports of clock-report, ports, hold-buffers and clock-power on the
+# same layout. The power is judged against that of the layout of release 1.1's scripts on the
+# same RTL (run before-1).
+CLOCK_POWER_REPORT ?= $(POWER_OUT)/clock_power.rpt
+CLOCK_POWER_BEFORE_MW ?= 7.781
 CLOCK_WEST_LEAD ?= 25
 HOLD_REPORT ?= $(dir $(HOLD_DEF))hold_buffers.rpt
 

@@ -11,17 +11,14 @@ and two asynchronous clocks.
 
 The ports and registers are specified in the interface specification, and the
 floorplan and pin order in the physical design notes. The views described here
-are those of the layout of run route-6.
+are those of release 2.0's layout (run signoff-5) unless a run is named.
 
-Release 1.1 is an ECO on that layout (run eco-1). Its pins, pin order, outline,
-supplies and feed points are those of release 1.0, and so are its clocks,
-resets, scan chains and port budgets, so a chip that has placed release 1.0
-takes release 1.1 without a change to its floorplan or constraints. The register
-map differs (``SATURATED`` at 0x07C, version 2 in ``ID``), and the timing views
-are written anew from the ECO layout, whose ``prdata`` and ``pslverr`` arcs
-pass the new read decode.
-``make handoff`` writes the ECO layout's views into ``build/jtf_eco/handoff/``,
-with the same names and contents as below.
+Release 2.0 keeps release 1.0's pins, pin order, outline, supplies and feed
+points, and release 1.1's register map (``SATURATED`` at 0x07C, version 2 in
+``ID``), so a chip that has placed release 1.0 or 1.1 takes release 2.0 without
+a change to its floorplan or constraints. Its ``clk`` tree is new and shorter:
+the four instances are balanced against the insertion delay below (Clock
+insertion delay), which is about 170 ps less than release 1.1's at SS.
 
 Views
 -----

@@ -195,9 +195,9 @@ builder. ``pclk`` keeps a small tree of its own from the builder.
 Levels
 ~~~~~~
 
-==================== ======================================================= =============
+==================== ======================================================= ===========
 level                place                                                   cells
-==================== ======================================================= =============
+==================== ======================================================= ===========
 root                 top of column 4's channel, the channel nearest the      1
                      ``clk`` pin (x 227.3 um); there is no row under the pin
 trunk and foot       down column 4's channel on M7 to the band, then west on 1
@@ -206,21 +206,24 @@ trunk and foot       down column 4's channel on M7 to the band, then west on 1
 spine halves         x 110.70 and 327.78 um, 108.5 um from the foot           2
 spine quarters       x 56.43, 164.97, 273.51 and 382.05 um, 54.3 um further   4
 column buffers       under each channel's middle, 27.1 um further             8
-taps                 middles of the band's upper and lower halves of each    16 and more
+taps                 middles of the band's upper and lower halves of each    20
                      column, 25 um from the column buffer; a tap that would
                      drive more than 12 loads gets further taps beside it
-gates, copies and    beside their tap in the band; at the centroid of their  about 230
-distribution buffers registers in a channel, reached through one repeater
-                     in the channel's middle
-leaf levels          built by the tree builder below each gate, copy and     about 1,240
-                     distribution buffer, then padded to one depth           and 380
-==================== ======================================================= =============
+channel repeaters    one in the middle of each channel line, from the tap    16
+                     of the band's half on that side
+gates, copies and    beside their tap in the band; at the centroid of their  156 gates
+distribution buffers registers in a channel                                   and copies,
+                                                                              26 buffers
+leaf levels          built by the tree builder below each gate, copy and     1,462 and
+                     distribution buffer, then padded to one depth           128
+==================== ======================================================= ===========
 
 Every tap is 190 um of spine from the foot (108.5 + 54.3 + 27.1), so the
 register side of the tree has the same wire length to every column. The
 spine and trunk nets carry a non-default rule of double width and spacing;
 the router keeps the default width on them (every segment is written as a
-taper in the DEF), so their delay is that of single-width M6 and M7.
+taper in the DEF), so their delay is that of single-width M6 and M7. Figures
+in this section are those of run tree-16 unless stated.
 
 Register groups
 ~~~~~~~~~~~~~~~
@@ -234,28 +237,32 @@ or lower half, or the north or south channel.
   group's column and place (``_clone_3_upper``). A copy takes the gate's
   enable and test enable, so the copies are the same function, which the
   equivalence check proves on the routed netlist. The gate itself keeps its
-  largest group.
+  largest group. The 81 gates of the RTL have 75 copies.
 * The ungated registers of each group hang from a distribution buffer
-  (``clk_dist_*``), which takes the place that a gate takes for gated ones.
+  (``clk_dist_*``, ``BUFx6f``), which takes the place that a gate takes for
+  gated ones.
 * A band group of fewer than 32 registers joins the other half's group of
-  the same gate and column. A group of more than 256 registers is halved
-  across its longer side until each part is within that, so that the
-  builder's nets stay at one to three levels.
-* Gates and copies are sized by the registers that they serve (ICGx2 up to
-  64, ICGx3 up to 256, ICGx5 above).
+  the same gate and column, and a group of more than 1,024 registers is
+  halved across its longer side.
+* Gates and copies are sized by the registers that they serve (``ICGx1`` up
+  to 64, ``ICGx2`` up to 256, ``ICGx3`` above). The builder takes ``BUFx4f``
+  to ``BUFx8`` and clusters of up to 48 registers and 80 um.
 
 Equal depth and balance
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The builder gives each net the levels that its spread and fanout need (one
-to three). Each net then gets level buffers after its gate until every
-register has the same number of cells below its tap, the channel repeater
-counted; every ``clk`` register has 11 cells between the ``clk`` pin and its
-clock pin. The nets are then balanced by size: a net whose mean arrival at
-SS is more than 6 ps from the mean over all registers gets its lowest level
-buffer (else its gate or distribution buffer) one size weaker or stronger,
-and the tree is timed again, up to twelve rounds. The west input registers
-aim 25 ps ahead of the mean instead.
+to three). Each net then gets level buffers (``BUFx3``) after its gate until
+every register has the same number of cells below its tap, the channel
+repeater counted: every ``clk`` register has 10 cells between the ``clk`` pin
+and its clock pin, 4 of them below its tap. The nets are then balanced by
+size: a net whose mean arrival at SS is more than 6 ps from the mean over all
+registers gets its lowest level buffer (else its gate or distribution
+buffer) one size weaker or stronger, and the tree is timed again, up to
+twelve rounds. The west input registers aim 25 ps ahead of the mean instead.
+Sizing moves a net by 5 to 15 ps, so the balance stops with the nets of small
+groups about 40 ps ahead of the mean and the channel groups about 50 ps
+behind it (363 to 461 ps at SS on the placement estimate).
 
 Banks
 ~~~~~
@@ -266,45 +273,49 @@ foot, a bank buffer (``clk_bank_0``), whose halves (``clk_bank_1_*``) are
 placed as the spine's and drive one line buffer per channel in the band
 (``clk_bank_2_*``). Each line buffer drives the channel's bank gate, which
 stands at the south end of the channel beside the two south clock pins, and
-its copy at the north end. The gate is an ``ICGx8DC``, since it drives two
-clock pins of 25 fF each. The banks have 5 cells from the ``clk`` pin
-against the registers' 11, which gives their lead.
+its copy at the north end. The bank path keeps ``BUFx16f`` buffers and
+``ICGx8DC`` gates, since the gate drives two clock pins of 25 fF each. The
+banks have 5 cells from the ``clk`` pin against the registers' 10, which
+gives their lead.
 
 Derivation
 ~~~~~~~~~~
 
-The stage delays below were read on the routed layouts of the trial trees
-(runs/tree-1.rst) with the flow's extraction. Wire delay does not shrink at
-FF as cell delay does, and on ASAP7's single-width M6 and M7 (12 ohm/um) the
-240 um trunk alone costs about 50 ps at SS and 45 ps at FF.
+Stage arrivals at FF on sign-off's extraction, read from sign-off's hold
+reports of runs tree-15 (bank path) and tree-16 (register path). Wire delay
+does not shrink at FF as cell delay does, and on ASAP7's single-width M6 and
+M7 (12 ohm/um) the 240 um trunk alone costs about 50 ps.
 
-======================================== =========== ===========
-point                                    SS (ps)     FF (ps)
-======================================== =========== ===========
-root output                              39          18
-foot input, end of the trunk             93          64
-tap output                               265         156
-register, after gate and leaf levels     405 to 460  225 to 260
-bank line buffer output                  210 to 240  124 to 148
-bank clock pin                           345 to 365  205 to 220
-======================================== =========== ===========
+================================================ ===========
+point (FF, late)                                 arrival (ps)
+================================================ ===========
+root output                                      19 to 22
+foot output, after the trunk                     89
+spine halves, quarters, column buffer            123, 143, 159
+tap output                                       181
+gate, level buffer, two builder levels           191, 201, 219, 241
+bank buffer, halves, line buffer                 103, 142, 176
+bank gate at the channel's end, after 215 um     258
+bank clock pin                                   265
+================================================ ===========
 
-* Mean register arrival. The root, trunk and spine take about 265 ps at SS to
-  the taps, and the gate and three leaf levels about 160 ps more, so the
-  mean lies near 430 ps, inside the 480 ps target.
+* Mean register arrival. The root, trunk and spine take about 180 ps at FF
+  to the taps and the gate and three leaf levels about 60 ps more. At SS the
+  flow's report gives a mean of 431 ps, inside the 480 ps target.
 * Bank lead. The bank path skips the spine's quarter, column and tap levels
   and the gate and leaf levels of the registers, but has 430 um of wire from
   the root to a bank pin against the registers' 240 + 190 um plus their
-  leaves. At SS the six cells that it skips give it 80 to 100 ps of lead; at
-  FF, where the cells are twice as fast and the wires are not, the lead over
-  the bank input registers is 30 to 45 ps, short of the 65 ps planned. The
-  hold that the bank inputs need (50 ps in the bank's view plus 8 ps of
+  leaves. At SS the cells that it skips give it 60 to 120 ps of lead over the
+  bank input registers; at FF, where the cells are twice as fast and the
+  wires are not, the lead is 25 to 45 ps, short of the 65 ps planned. The hold
+  that the bank inputs need (50 ps in the bank's view plus 8 ps of
   uncertainty, less the register's clock-to-output and inverter of about
-  30 ps) is met with a lead of about 35 ps, so the columns with less lead get
-  hold buffers ahead of some bank inputs.
+  30 ps) is not met by that lead, so the bank inputs get hold buffers.
 * Port groups. The port budgets count from the mean register arrival. The
-  west input registers aim 25 ps ahead of it; every other port group's nets
-  aim at the mean within the balance's tolerance.
+  west input registers aim 25 ps ahead of it at SS; every other port group's
+  nets aim at the mean within the balance's tolerance. On sign-off's OCV
+  derate the input registers' late arrival at FF stands about 27 ps after the
+  reference register's early one, so they need hold buffers.
 * Total power. The layout of release 1.1's scripts (run before-1) drew
   234.22 mW, of which the clock network took 7.781 mW at TT. The goal in
   ``signoff/jtf.toml`` is 234.22 - 7.781 / 4 = 232.27 mW.
@@ -315,7 +326,11 @@ Hold
 Hold is repaired on extracted wires only, in the ECO stage and in a second
 ECO round on its result, at SS, TT and FF, to 6 ps: sign-off's 5 ps plus the
 gap between the flow's extraction and sign-off's, which was 0.8 ps at SS and
-0.7 ps at FF on run before-1. The placement and global routing estimates put
+0.7 ps at FF on run before-1. Two endpoint classes read lower at sign-off on
+the designed tree, and hold repair counts their gap as extra uncertainty at
+their clock pins: the bank inputs (11 ps; +8.4 ps in the flow against -1.8 ps
+at sign-off on tree-15) and the registers behind input ports (10 ps; -2.4 ps
+at sign-off after repair to 6 ps on tree-16). The placement and global routing estimates put
 the bank clock pins up to 90 ps away from where the routed bank lines put
 them, so repair at those stages padded the bank inputs for nothing (4,660
 buffers in trial tree-5). The repair pads only the ends that miss the margin;

@@ -50,8 +50,8 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 # Sign-off reads the hold of two endpoint classes below the flow's: the bank inputs, whose
-# clock comes down long lines, and the registers behind input ports, whose budget counts from
-# the mean arrival that sign-off finds on its own extraction. Hold repair counts those gaps
+# clock comes down long lines, and the registers behind input ports, scan inputs among them,
+# whose budget counts from the mean arrival that sign-off finds on its own extraction. Hold repair counts those gaps
 # at their clock pins.
 set sram_clocks [get_pins -of_objects [get_cells -filter "ref_name == $::env(SRAM_MASTER)" *] \
   -filter "name == $::env(SRAM_CLOCK_PIN)"]
@@ -63,7 +63,7 @@ proc input_registers {net depth} {
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[string match "SDFH*" $master] && [[$iterm getMTerm] getName] eq "D"} {
+    if {[string match "SDFH*" $master] && [[$iterm getMTerm] getName] in {D SI}} {
       lappend clock_pins [$inst getName]/CLK
     } elseif {[regexp {^(BUF|INV)} $master] && $depth < 4} {
       lappend clock_pins {*}[input_registers [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
@@ -74,7 +74,7 @@ proc input_registers {net depth} {
 set input_clocks {}
 foreach port [all_inputs -no_clocks] {
   set name [get_full_name $port]
-  if {$name in {rst_n presetn scan_en} || [string match "scan_in*" $name]} {
+  if {$name in {rst_n presetn scan_en}} {
     continue
   }
   lappend input_clocks {*}[input_registers [[sta::sta_to_db_port $port] getNet] 0]
