@@ -289,9 +289,10 @@ proc source_net {column region loads} {
 }
 
 # CLOCK GATES UNDER THE TAPS
-# A gate whose registers lie under more than one column, and each lane gate, gets one copy
-# beside each column's tap that it serves. Copies share the gate's enable and test enable.
-# The gate itself serves the column that holds most of its registers.
+# A gate whose registers lie in more than one group (column and place), each lane gate among
+# them, gets one copy for each further group, beside that group's tap or among its channel
+# registers. Copies share the gate's enable and test enable. The gate itself keeps its
+# largest group.
 proc place_group {inst column region loads} {
   if {![in_band $region]} {
     set x 0
@@ -341,7 +342,7 @@ proc merge_small {groups} {
 }
 
 # A group larger than the limit is halved across its longer side until each part is within
-# it, so that the builder's nets stay at one or two levels and alike in delay.
+# it, so that the builder's nets stay at one to three levels and alike in delay.
 proc split_large {groups} {
   set result [dict create]
   foreach {place loads} $groups {
@@ -427,8 +428,8 @@ foreach gate $gates {
 puts "clock gate copies: $clones"
 
 # DISTRIBUTION BUFFERS
-# The ungated registers of each column hang from a buffer beside the tap, in the place that a
-# gate takes for the gated ones, so that every register has the same cells above its leaf.
+# The ungated registers of each group hang from a buffer in the place that a gate takes for
+# the gated ones, so that every register has the same cells above its leaf.
 set by_place [dict create]
 foreach iterm $ungated {
   dict lappend by_place [place_of $iterm] $iterm
@@ -451,7 +452,7 @@ foreach place [lsort [dict keys $by_place]] {
 
 # TAP FANOUT
 # A column whose tap would drive more gates and distribution buffers than the limit gets
-# further tap buffers of the same level beside it, fed from the same quarter buffer.
+# further tap buffers of the same level beside it, fed from the same column buffer.
 set tap_cells [dict values [concat {*}[dict values $taps]]]
 foreach tap $tap_cells {
   set loads [lmap iterm [[[$tap findITerm Y] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
@@ -478,9 +479,9 @@ foreach inst $fixed {
 global_connect
 
 # TRUNK AND SPINE WIRES
-# Double width and spacing on the nets that the script builds above the taps. The trunk and
-# the bank lines take triple width: their wires, up to 430 um from the root to a bank, set
-# the banks' lead, and a wire's delay does not shrink at FF as the registers' cells do.
+# Double width and spacing on the nets that the script builds above the taps, triple width on
+# the trunk and bank lines, whose wires set the banks' lead. The router writes these nets as
+# tapers at the default width, so the rules change nothing in the routed layout.
 create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
 create_ndr -name clock_line -width {M4:M7 *3} -spacing {M4:M7 *2}
 set lines [concat $root $bank_0 $bank_1 $bank_2]
@@ -661,8 +662,8 @@ report_clock_latency
 
 # REPAIR
 # The chains stitched along the tree end where the tree's order ends, and a chain's last link
-# to its scan_out buffer can cross the die unbuffered; left so, setup repair read about -1 ns
-# on it and resized some 37,000 cells. Slew and wire repair comes first.
+# to its scan_out buffer can cross the die unbuffered (-1.1 ns of setup on scan_out[1] in a
+# trial); slew and wire repair buffers it before setup repair.
 # Hold is repaired in the ECO stage on the extracted wires. The placement estimate puts the
 # bank clock up to 90 ps away from where the routed bank lines put it, so hold repair here
 # would pad the bank inputs for nothing.

@@ -27,3 +27,5 @@ release-2,narrowed crossing bounds (64470 cells),release sign-off and hand-off f
 eco-1,patched copy of release 1.1 (64504 cells),ECO stages on the route-6 database,75327,13547,65.1,15.3,0.0,5.4,not read,0,runs/eco-1.rst
 eco-signoff-1,patched copy of release 1.1 (64504 cells),ECO sign-off (jtf_eco) on the eco-1 layout,75327,13547,65.1,17.0,0.0,1.7,not read,0,runs/eco-1.rst
 release-3,patched copy of release 1.1 (64504 cells),release sign-off of jtf and jtf_eco and hand-off from a clean checkout (eco-1 layout),75327,13547,65.1,17.0,0.0,1.7,not read,0,runs/release-3.rst
+before-1,folded RTL of version 2 (64504 cells),sign-off of release 1.1's scripts from a clean checkout of df9d2e3,74582,13069,64.8,-2.0,-2.0,4.6,not read,0,runs/before-1.rst
+tree-15,folded RTL of version 2 (64504 cells),designed clock tree; ECO stages on 8 threads (flow extraction),75078,13332,64.6,23.1,0.0,6.2,not read,0,runs/tree-1.rst
