@@ -29,3 +29,4 @@ eco-signoff-1,patched copy of release 1.1 (64504 cells),ECO sign-off (jtf_eco) o
 release-3,patched copy of release 1.1 (64504 cells),release sign-off of jtf and jtf_eco and hand-off from a clean checkout (eco-1 layout),75327,13547,65.1,17.0,0.0,1.7,not read,0,runs/release-3.rst
 before-1,folded RTL of version 2 (64504 cells),sign-off of release 1.1's scripts from a clean checkout of df9d2e3,74582,13069,64.8,-2.0,-2.0,4.6,not read,0,runs/before-1.rst
 tree-15,folded RTL of version 2 (64504 cells),designed clock tree; ECO stages on 8 threads (flow extraction),75078,13332,64.6,23.1,0.0,6.2,not read,0,runs/tree-1.rst
+signoff-5,folded RTL of version 2 (64504 cells),whole sign-off from a clean checkout of cb270d6 (tree-16 with the hold gaps),76040,13202,64.9,42.0,0.0,4.4,not read,0,runs/signoff-5.rst

@@ -1,0 +1,68 @@
+Release 2.0 layout: whole sign-off from a clean checkout (signoff-5)
+===================================================================
+
+``make signoff`` from a clean checkout of commit cb270d6 rebuilt the layout of
+run tree-16 (with hold repair counting the bank and input port gaps) from
+synthesis to GDS on 8 threads, and ran the whole sign-off with its figures
+recorded (runs/signoff.csv). The final DEF is byte-identical to the one that
+the same scripts built in the working tree (md5 7d421e90), and to the one
+rebuilt after the later comment-only changes of the clock tree script.
+
+Sign-off::
+
+   FAIL  goals        15 of 19 items passed
+         fail clock_skew_ns: 0.083426 (at most 0.035)
+         fail power_mw: 234.4 (at most 232.27)
+         fail hold_slack_func_FF_ns: 0.00439 (at least 0.005)
+         fail hold_slack_shift_FF_ns: 0.00439 (at least 0.005)
+   SIGNOFF FAIL jtf (not signed off): 27 passed; failed: goals; not applicable:
+   frozen, antenna, rebuilt, levels, faults, record
+
+Every other check passed: ``slack`` (no setup or hold miss in either mode at
+SS, TT or FF), ``clocks``, ``electrical``, ``drc``, ``lvs``, ``ir``, ``equiv``
+and ``gatesim`` with the 75 gate copies in the netlist, ``bench``, ``coverage``
+and ``mutants`` (29 of 30, 20 of 20). The four goals stand in signoff/pending.
+
+Two earlier clean runs had found the hold gaps that hold repair now counts
+(runs/tree-1.rst): tree-16 without the port gap failed ``slack`` on
+``tie_data[117]`` to its input register (-2.4 ps at FF), and with the port gap
+but without the scan inputs on ``scan_in[10]`` to a chain's first flop
+(-1.5 ps at FF, 3 endpoints). The worst hold at FF is now +4.39 ps, again on a
+scan input (``scan_in[7]`` to ``gen_bank[17].u_bank.chip_enable``).
+
+==================================== ============= =============
+figure                               before-1      signoff-5
+==================================== ============= =============
+mean ``clk`` arrival SS / TT / FF    583 / 438 /   405 / 313 /
+                                     356 ps        261 ps
+``clk`` register skew, SS            41.7 ps       83.4 ps
+port skew                            23.9 ps       39.5 ps
+setup, SS (func)                     -1.95 ps      +41.96 ps
+hold SS / TT / FF                    +7.1 / +6.8 / +13.6 / +6.1 /
+                                     +4.6 ps       +4.4 ps
+``power_mw``                         234.22 mW     234.40 mW
+internal / switching / leakage       53.6 / 16.4 / 53.5 / 16.6 /
+                                     4.25 mW       4.34 mW
+sign-off's ``clock_power_mw``        10.47 mW      9.29 mW
+clock network power (own, TT)        7.781 mW      6.575 mW
+placed cells                         74,582        76,040
+cell area                            13,069 um2    13,202 um2
+static IR drop                       0.63%         0.73%
+DRC, LVS, router violations          pass, 0       pass, 0
+==================================== ============= =============
+
+Clock report of the layout (``make clock-report``, flow's extraction)::
+
+   group                    pins   SS min SS mean  SS max   skew   FF min FF mean  FF max   skew
+   clk, all registers      17387    390.2   431.2   482.4   92.2    219.1   237.4   270.4   51.3
+   clk, band registers     15671    390.2   428.1   450.1   59.9    219.1   235.2   247.7   28.6
+   clk, channel registers   1716    401.2   459.8   482.4   81.2    223.0   257.6   270.4   47.4
+   clk, bank clock pins       32    348.0   356.2   364.7   16.7    204.9   210.7   216.7   11.8
+   tree buffers 1661, inverters 0, clock gates 156 (81 original, 75 clones)
+   cells from the clk port: registers 10 to 10, bank clock pins 5 to 5
+
+``make clock-targets`` on the same layout: 20 targets missed (tree buffers,
+skew, bank lead and the hold buffers ahead of banks, 14 port group offsets,
+clock network power, hold buffers); the mean arrival, the cell count and the
+equal count below every tap pass. The misses are the open row
+``clock-targets`` in signoff/pending.
