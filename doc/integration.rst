@@ -18,7 +18,7 @@ points, and release 1.1's register map (``SATURATED`` at 0x07C, version 2 in
 ``ID``), so a chip that has placed release 1.0 or 1.1 takes release 2.0 without
 a change to its floorplan or constraints. Its ``clk`` tree is new and shorter:
 the four instances are balanced against the insertion delay below (Clock
-insertion delay), which is about 170 ps less than release 1.1's at SS.
+insertion delay), which is about 200 ps less than release 1.1's at SS.
 
 Views
 -----
@@ -74,30 +74,29 @@ The GDS holds each bank as an empty cell, because the kit has no layout of
 ``fakeram7_2048x39``. The chip's GDS merge must leave that cell empty, and LVS
 takes the bank from its LEF pins, as the block's own sign-off does.
 
-Corners and timing of the views, from the hand-off sessions on the layout of
-run route-6, against the whole sign-off run signoff-4 on the same layout:
+Corners and timing of the views, from the hand-off sessions on release 2.0's
+layout, against the whole sign-off run signoff-5 on the same layout:
 
 ====== ============== ============= ============= ============= =============
 corner conditions     setup slack,  hold slack,   setup slack,  hold slack,
                       hand-off      hand-off      sign-off      sign-off
 ====== ============== ============= ============= ============= =============
-SS     0.63 V, 100 C  +36.1 ps      -11.8 ps      +17.5 ps         +4.3 ps
-TT     0.70 V, 25 C   +141.4 ps     -17.3 ps      +121.1 ps         +1.8 ps
-FF     0.77 V, 0 C    +182.0 ps     -3.0 ps       +178.3 ps         +2.8 ps
+SS     0.63 V, 100 C  +38.8 ps      +2.6 ps       +42.0 ps      +13.6 ps
+TT     0.70 V, 25 C   +155.5 ps     -9.2 ps       not judged    +6.1 ps
+FF     0.77 V, 0 C    +199.6 ps     -8.2 ps       not judged    +4.4 ps
 ====== ============== ============= ============= ============= =============
 
 The hand-off sessions time the block on the router's extraction, which is
 also the hand-off SPEF, with the functional SDC less its driving cells. Their
-hold misses all start at input ports: ``scan_in`` into the first register of
-a chain, and at TT ``ftie_ready`` into the east unit. Without a driving cell
+hold misses all start at input ports (``scan_in`` into the first register of
+a chain, ``tie_data`` into the west input registers): without a driving cell
 the port switches with a zero slew, so these paths are faster there than under
 the project SDC. The hand-off session log gives the worst hold apart for paths
-that registers and banks launch and for paths from input ports; on route-6
-the former were +11.9, +11.1 and +5.5 ps at SS, TT and FF, and the six
-stand-alone SDC sessions, on the same SPEF with the driving cells, read no
-hold miss (at least +5.2 ps). The port hold times in the models come from
-these zero-slew edges, so they are the stricter side for a chip that drives
-the ports through cells. The release run release-2 gave the same figures.
+that registers and banks launch and for paths from input ports; the former
+are +19.4, +11.7 and +6.3 ps at SS, TT and FF. The port hold times in the
+models come from these zero-slew edges, so they are the stricter side for a
+chip that drives the ports through cells. Release 1.0's views (run route-6)
+are described in the records of runs handoff-1 and release-2.
 
 Constraints
 ~~~~~~~~~~~
@@ -127,20 +126,20 @@ registers and the mean arrival of their clock in its first lines:
 ====== ================ ================= =================
 corner ``clk``, func     ``clk``, shift    ``pclk``, both
 ====== ================ ================= =================
-SS     546.1 ps         548.1 ps          204.1 ps
-TT     407.1 ps         410.6 ps          150.0 ps
-FF     328.8 ps         332.5 ps          119.5 ps
+SS     400.7 ps         398.8 ps          187.8 ps
+TT     308.2 ps         306.3 ps          137.5 ps
+FF     256.4 ps         254.6 ps          109.3 ps
 ====== ================ ================= =================
 
-The budget of 360 ps at SS thus lets ``tie_data`` arrive up to about 906 ps
+The budget of 360 ps at SS thus lets ``tie_data`` arrive up to about 761 ps
 after the ideal clock edge. In shift mode, with ``scan_en`` held high by case
-analysis, the mean comes out 2 to 4 ps later.
+analysis, the mean comes out about 2 ps earlier.
 
 ``make handoff`` checks every file in a fresh OpenSTA session with the
 hand-off netlist, the corner's SPEF and the kit's Liberty alone. The file
 must read without a message, and the setup and hold slack of all 443
 signal ports must equal those of the project SDC on the same views within
-0.01 ps. In run handoff-1 every file matched exactly.
+0.01 ps. On release 2.0's layout every file passed that check.
 
 Outline and pins
 ----------------
@@ -195,8 +194,8 @@ Clocks
 ==================== =========== ===================================================
 clock                period      registers
 ==================== =========== ===================================================
-``clk``              0.8 ns      main domain, 17,397 sinks (run route-6)
-``pclk``             10 ns       APB register file, 433 sinks (run route-6)
+``clk``              0.8 ns      main domain, 17,387 registers and 32 bank clock pins
+``pclk``             10 ns       APB register file, 451 registers
 ==================== =========== ===================================================
 
 * ``clk`` and ``pclk`` are asynchronous and need no phase relation. Every path
@@ -208,6 +207,26 @@ clock                period      registers
   delay (table under Views). The Liberty models carry that delay as clock tree path
   arcs.
 * In shift mode both clocks run at 10 ns.
+
+Clock insertion delay
+~~~~~~~~~~~~~~~~~~~~~
+
+The four instances are balanced on the mean ``clk`` arrival at each block's
+registers, from the ``clk`` pin, which sign-off gives at each corner (run
+signoff-5):
+
+====== =================== ===================== ======================
+corner release 2.0          release 1.1 (eco-1)   bank clock pins, 2.0
+====== =================== ===================== ======================
+SS     405.5 ps             605.4 ps              348 to 365 ps
+TT     312.8 ps             452.4 ps              not reported
+FF     260.7 ps             365.9 ps              205 to 217 ps
+====== =================== ===================== ======================
+
+The bank clock pins' figures are the flow's own report on its extraction;
+sign-off reads the bank path about 50 ps slower at FF. ``pclk``'s mean
+arrival is 190.5 ps at SS. A chip that balanced four instances of release
+1.1 must move their ``clk`` taps by the difference, about 200 ps at SS.
 
 Resets
 ------
@@ -377,9 +396,9 @@ The drop inside the block and the drop of the chip's bumps, package and grid
 add up, so the 3% is split between the levels. The block was analysed from
 its feed points on the M9 straps:
 
-* Run signoff-4 (routed, layout of route-6) read 0.64% (4.5 mV) at 237.9 mW,
-  of which 188 mW are the banks.
-* Scaled to the 260 mW budget, that is about 0.7%.
+* Run signoff-5 (release 2.0's layout) read 0.73% (5.1 mV) at 234.4 mW, of
+  which 188 mW are the banks; release 1.0's layout read 0.64% at 237.9 mW.
+* Scaled to the 260 mW budget, that is about 0.8%.
 
 We therefore keep 1% (7 mV) of each rail for the block and leave 2% (14 mV)
 for the chip, from the supply to the block's feed points. The chip must hold
@@ -396,12 +415,16 @@ These figures are therefore estimates:
 * the block's power and its IR drop, and the share that follows from them.
 
 The hand-off SPEF comes from the router's extraction, and the sign-off
-command extracts its own. On route-3 the clock insertion differed by about
-8 ps between the two, and the slow model read about 11 ps less hold at the
-west and ready inputs than flat timing on the sign-off parasitics (run
-handoff-1).
+command extracts its own. On release 2.0's layout the two read the bank inputs'
+and the input ports' hold about 10 ps apart at FF (runs/tree-1.rst), and on
+route-3 the slow model read about 11 ps less hold at the west and ready inputs
+than flat timing on the sign-off parasitics (run handoff-1).
 
-The views were built from the layout of run route-6, whose whole sign-off run
-(signoff-4) ended in SIGNOFF PASS. The Liberty models were
-compared with the block's own flat timing at SS, not with a chip level,
-because no chip level exists in this repository.
+The views were built from release 2.0's layout, whose whole sign-off run
+(signoff-5) ended in SIGNOFF FAIL on four goals of release 2.0 (skew, total
+power, hold at FF of +4.4 ps against +5 ps), with every timing, layout and
+function check passing; the open items stand in signoff/pending. The Liberty
+models were compared with the block's own flat timing at SS (``make
+handoff-compare``: the port group figures within 0.9 ps, the output arcs 25 to
+29 ps apart, which is the missing derate), not with a chip level, because no
+chip level exists in this repository.

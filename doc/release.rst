@@ -141,3 +141,20 @@ Release 2.0 has release 1.1's function, with the saturation count folded into
 the RTL, the bench and the reference model, and a new layout of the same
 outline and pins whose ``clk`` network is designed from the floorplan
 (doc/physical.rst, Clock structure).
+
+Release 2.0 is not signed off. The whole sign-off run signoff-5, ``make
+signoff`` from a clean checkout of commit cb270d6, ended in::
+
+   SIGNOFF FAIL jtf (not signed off): 27 passed; failed: goals
+
+Every timing, layout and function check passed, and four of release 2.0's own
+goals did not: the ``clk`` register skew (83.4 ps against 35 ps), the total
+power (234.40 mW against 232.27 mW) and the worst hold at FF in both modes
+(+4.39 ps against +5 ps). Of the clock targets that the project's own check
+judges, the mean arrival (405 ps at SS against at most 480 ps), the cell count
+(10 to every register) and the equal count below every tap are met, and the
+tree buffers, bank lead, port group offsets, clock network power (6.575 mW
+against 7.781 mW before, -15.5% against the -25% planned) and hold buffers
+are missed. Every miss stands in signoff/pending with its figure and cause,
+after the trees of runs/tree-1.rst, and the hand-off views of this layout are
+written by ``make handoff``.

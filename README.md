@@ -37,6 +37,12 @@ per bank estimate are estimates.
 | hold buffers | at most 1,172 | 776 | 1,642 | no |
 | worst setup, SS | at least +17.0 ps | -1.95 ps | +42.0 ps | yes |
 
+![clock network](doc/jtf_clock.png)
+
+The `clk` wires of release 2.0 (`make clock-picture`): the trunk from the root at the top of
+column 4's channel, the spine along the band, the bank lines and channel lines up and down
+each channel, and the leaf nets below the gates in the band.
+
 ## Targets and results
 
 The specification's targets, on the release 2.0 layout (run signoff-5) unless stated.
