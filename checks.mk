@@ -128,11 +128,20 @@ saturation: $(NETLIST) $(VT_MODELS)
 	$(call bench_run,saturation-netlist,$(NETLIST_SIM_FILES) $(BENCH_SOURCES),saturation,$(SIM_GATE_OPTIONS),test $$failed -eq 0)
 
 # COLUMN CLOCK GATES
-# A monitor bound to the kit's clock gate cell and to the SRAM model checks
-# every column's port, SRAM and station clock against the SRAM accesses. It
-# needs the gate cells as instances, which the RTL and the layout's netlist
-# keep.
+# A monitor bound to the kit's clock gate cells and to the SRAM model checks
+# every column's port, SRAM and station clock, and every copy of them that the
+# layout made, against the SRAM accesses. It needs the gate cells as instances,
+# which the RTL and the layout's netlist keep. The probe is bound to each gate
+# cell that the netlist uses, since the layout sizes the gates and copies.
 GATE_MONITOR := tests/clock_gates/jtf_gate_monitor.sv
+GATE_RTL_BINDS := tests/clock_gates/jtf_gate_binds.sv
+GATE_NETLIST_BINDS := $(BENCH_DIR)/gate_binds.sv
+
+$(GATE_NETLIST_BINDS): $(NETLIST)
+	@mkdir -p $(@D)
+	grep -o -E '^ *ICG[A-Za-z0-9_]+' $(NETLIST) | sort -u | \
+	  sed -E 's/^ *(.*)/bind \1 jtf_gate_probe u_gate_probe (.gated_clock(GCLK));/' > $@
+	@test -s $@
 GATE_RTL_TESTS ?= $(BENCH_TESTS)
 GATE_NETLIST_TESTS ?= workload main_reset
 GATE_VERDICT = test $$failed -eq 0 && ! grep -L -E '^clock gates: [1-9][0-9]* cycles checked, [0-9]+ at rest, 0 mismatches$$' \
@@ -141,9 +150,9 @@ GATE_VERDICT = test $$failed -eq 0 && ! grep -L -E '^clock gates: [1-9][0-9]* cy
 .PHONY: clock-gates
 
 clock-gates: BENCH_SHOW := ^(BENCH|MISMATCH|ERROR|clock gates)
-clock-gates: $(NETLIST) $(VT_MODELS)
-	$(call bench_run,gates-rtl,$(RTL_SIM_FILES) $(BENCH_SOURCES) $(GATE_MONITOR),$(GATE_RTL_TESTS),,$(call GATE_VERDICT,rtl))
-	$(call bench_run,gates-netlist,$(NETLIST_SIM_FILES) $(BENCH_SOURCES) $(GATE_MONITOR),$(GATE_NETLIST_TESTS),$(SIM_GATE_OPTIONS),$(call GATE_VERDICT,netlist))
+clock-gates: $(NETLIST) $(VT_MODELS) $(GATE_NETLIST_BINDS)
+	$(call bench_run,gates-rtl,$(RTL_SIM_FILES) $(BENCH_SOURCES) $(GATE_MONITOR) $(GATE_RTL_BINDS),$(GATE_RTL_TESTS),,$(call GATE_VERDICT,rtl))
+	$(call bench_run,gates-netlist,$(NETLIST_SIM_FILES) $(BENCH_SOURCES) $(GATE_MONITOR) $(GATE_NETLIST_BINDS),$(GATE_NETLIST_TESTS),$(SIM_GATE_OPTIONS),$(call GATE_VERDICT,netlist))
 
 # RANDOM START
 # The reset tests and the workload on the RTL from random two-state contents
@@ -177,9 +186,17 @@ vt-share: $(VT_DESIGN)
 EQUIV_DIR := $(CHECK_DIR)/equiv
 CHECK_CLOCKS = $(shell python3 -c 'import json; print(" ".join(c["port"] for c in json.load(open("design.json"))["clocks"]))')
 
-equiv: $(NETLIST) $(CHECK_SYNTH_NETLIST)
-	@echo "equivalence of $(NETLIST) with the RTL"
-	@EQUIV_DIR=$(EQUIV_DIR) EQUIV_NETLIST=$(NETLIST) EQUIV_TOP=$(DESIGN) EQUIV_LIBS="$(SLOW_LIBS)" \
+# The equivalence checker pairs a register with its reference only through the same clock
+# gate, so the layout's gate copies are folded into their gates first, on a copy of the
+# netlist, once each copy is seen to take its gate's enable, test enable and clk through
+# buffers and inverters alone. Sign-off's own equivalence check judges the netlist with them.
+$(CHECK_DIR)/netlist/folded.v: $(NETLIST) scripts/fold_gate_copies.py
+	@mkdir -p $(@D)
+	python3 scripts/fold_gate_copies.py --netlist $(NETLIST) --output $@
+
+equiv: $(CHECK_DIR)/netlist/folded.v $(CHECK_SYNTH_NETLIST)
+	@echo "equivalence of $(NETLIST) with the RTL, gate copies folded"
+	@EQUIV_DIR=$(EQUIV_DIR) EQUIV_NETLIST=$(CHECK_DIR)/netlist/folded.v EQUIV_TOP=$(DESIGN) EQUIV_LIBS="$(SLOW_LIBS)" \
 	  EQUIV_CLOCKS="$(CHECK_CLOCKS)" EQUIV_HOLD="scan_en=0" EQUIV_REMOVE_PORTS="scan_out" \
 	  EQUIV_HINTS=$(CHECK_SYNTH_DIR)/stages $(EQUIV_RUN) $(CHECK_RTL_FILES)
 

@@ -235,8 +235,12 @@ or lower half, or the north or south channel.
 * A gate whose registers fall in more than one group, every lane gate among
   them, gets one copy for each further group, named after it with the
   group's column and place (``_clone_3_upper``). A copy takes the gate's
-  enable and test enable, so the copies are the same function, which the
-  equivalence check proves on the routed netlist. The gate itself keeps its
+  enable and test enable, so the copies are the same function. Sign-off's
+  equivalence check proves the routed netlist with its copies; ``make equiv``
+  folds each copy into its gate first (``scripts/fold_gate_copies.py``, which
+  fails unless the copy's enable, test enable and clock come from the gate's
+  through buffers and inverters alone), since its checker pairs no register
+  behind a copy. The gate itself keeps its
   largest group. The 81 gates of the RTL have 75 copies.
 * The ungated registers of each group hang from a distribution buffer
   (``clk_dist_*``, ``BUFx6f``), which takes the place that a gate takes for

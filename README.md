@@ -102,7 +102,11 @@ Known weaknesses:
 * The hand-off Liberty models' clock-to-output arcs carry no OCV derate; the integration
   notes say how to apply it.
 * The equivalence proof of `make equiv` leaves registers free and holds `scan_en` at 0;
-  scan mode is covered by `make scan-check`.
+  scan mode is covered by `make scan-check`. Its checker pairs no register behind a gate
+  copy (10,781 registers without a partner on signoff-5's netlist), so it runs on a copy
+  of the netlist with each gate copy folded into its gate, after a script has seen that the
+  copy takes its gate's enable, test enable and `clk` through buffers and inverters alone;
+  sign-off's own equivalence check passed on the netlist with its copies.
 * The SRAM model is abstract: bank timing, power and IR drop are estimates.
 
 ## Building and testing
