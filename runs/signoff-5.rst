@@ -66,3 +66,29 @@ skew, bank lead and the hold buffers ahead of banks, 14 port group offsets,
 clock network power, hold buffers); the mean arrival, the cell count and the
 equal count below every tap pass. The misses are the open row
 ``clock-targets`` in signoff/pending.
+
+Own checks
+----------
+
+In the same run, on the final netlist: ``scan-check`` (16 chains, 0 wrong
+bits), ``xprop`` (7 runs), ``vt-share`` (SLVT 18.5% of cells, limit 35%),
+``latency`` (21, 20, 19 and 18 cycles by slot in both lanes on the RTL and on
+the routed netlist), ``saturation`` (RTL and netlist), ``random-start`` (3
+seeds) and ``exceptions`` passed.
+
+``equiv`` and ``clock-gates`` failed there, on the checks of that commit:
+
+* The equivalence checker paired none of the 10,781 registers behind a gate
+  copy and reported a difference at ``gen_bank[29].u_bank.u_sram.clk``, the
+  pin of a bank behind the north copy of its column's bank gate. Sign-off's own
+  ``equiv`` passed on the same netlist. ``make equiv`` now folds each copy
+  into its gate on a copy of the netlist, once a script has seen that the copy
+  takes its gate's enable, test enable and clock through buffers and
+  inverters alone, and proves that copy equivalent to the RTL (21 s on this
+  netlist). The script failed as it should on a copy whose enable was moved to
+  ``rst_n``.
+* The clock gate monitor was bound to ``ICGx1_ASAP7_75t_R`` alone and found
+  no gate in the netlist, whose gates the layout resized. It is now bound to
+  every gate cell of the netlist, judges each gate and copy alone, and passed
+  on this netlist with 51 column gate cells, 27 of them copies; with one port
+  gate copy's enable moved to ``rst_n`` it failed with 70,770 mismatches.
