@@ -56,11 +56,12 @@ The specification's targets, on the release 2.0 layout (run signoff-5) unless st
 | west input delay | 360 ps | met, port skew 39.5 ps | signoff-5, `make ports` |
 | east output delay | 400 ps | met | signoff-5, `make ports` |
 | APB input and output delay | 40% of 10 ns | met | signoff-5 |
-| latency, bank read to east port, equal across lanes | at most 22 cycles | 21, 20, 19, 18 by slot in both lanes (bench on RTL) | bench workload run; `make latency` |
+| latency, bank read to east port, equal across lanes | at most 22 cycles | 21, 20, 19, 18 by slot in both lanes, on RTL and on the routed netlist | `make latency` in signoff-5 |
 | filter rate | at least 1,980 per 1,000 cycles | 1,997 | bench workload run |
 | outline, square at 63% starting utilization | fixed at RTL freeze | die 438.48 um (192,265 um2), core 434.16 um, 63.1% at start, 64.9% routed | signoff-5 goals |
 | pin edges | record west, outputs east, APB, clocks, resets and scan north | as specified, unchanged since release 1.0 | `make check-floorplan` |
 | signal layers | M1 to M7; power M8, M9 | M2 to M7 signals, M8 and M9 power mesh | signoff-5 routing |
+| SLVT share | at most 35% of cells | 18.5% | `make vt-share` in signoff-5 |
 | static IR drop | within 3% per rail, 5 mW per bank | 0.73% (5.1 mV) at 234.4 mW (estimate) | signoff-5 |
 | DRC and LVS | no error class beyond a stock block's | pass | signoff-5 |
 | full scan and clock gating | throughout | every flop on a chain, 81 clock gates and 75 copies | `make scan-check`, clock report |
