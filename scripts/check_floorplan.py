@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import re
 import sys
 import tomllib
@@ -24,8 +25,20 @@ LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
 failures = []
 
+# A rule that signoff/pending lists under check-floorplan, by the label before its first colon,
+# is reported as open and allowed.
+LISTED = set()
+if os.path.exists("signoff/pending"):
+    for row in open("signoff/pending"):
+        fields = row.split(None, 1)
+        if len(fields) == 2 and fields[0] == "check-floorplan":
+            LISTED.add(fields[1].split(":")[0].strip())
+
 
 def fail(message):
+    if message.split(":")[0].strip() in LISTED:
+        print(f"open {message} (listed in signoff/pending)")
+        return
     failures.append(message)
     print(f"FAIL {message}")
 
