@@ -60,6 +60,7 @@ The specification's targets, on the release 2.0 layout (run signoff-5) unless st
 | filter rate | at least 1,980 per 1,000 cycles | 1,997 | bench workload run |
 | outline, square at 63% starting utilization | fixed at RTL freeze | die 438.48 um (192,265 um2), core 434.16 um, 63.1% at start, 64.9% routed | signoff-5 goals |
 | pin edges | record west, outputs east, APB, clocks, resets and scan north | as specified, unchanged since release 1.0 | `make check-floorplan` |
+| bus plan | stations, regions, repeaters every 150 um | every rule met but one: 20 of 2,016 write-bus hops to the banks stretch to 159.7 um between repeaters (open) | `make check-floorplan`, `make bus-lengths` |
 | signal layers | M1 to M7; power M8, M9 | M2 to M7 signals, M8 and M9 power mesh | signoff-5 routing |
 | SLVT share | at most 35% of cells | 18.5% | `make vt-share` in signoff-5 |
 | static IR drop | within 3% per rail, 5 mW per bank | 0.73% (5.1 mV) at 234.4 mW (estimate) | signoff-5 |
@@ -71,7 +72,8 @@ The specification's targets, on the release 2.0 layout (run signoff-5) unless st
 Release 2.0 is not signed off. Run signoff-5 ended in SIGNOFF FAIL on `goals` alone (27
 checks passed, `slack`, `drc`, `lvs`, `equiv`, `gatesim` and `mutants` among them): skew,
 total power and hold at FF miss their release 2.0 goals. The open items stand in signoff/pending with
-their best figures and causes: the skew, bank lead, tree buffer, clock power and hold
+their best figures and causes, the bus plan's repeater spacing on 20 write-bus hops among
+them (since the folded RTL's first placement): the skew, bank lead, tree buffer, clock power and hold
 buffer targets of release 2.0 were missed by every tree tried (runs/tree-1.rst lists the
 attempts and why), and the layout of record is the one that met the most of them while
 passing timing.
