@@ -341,34 +341,38 @@ buffers in trial tree-5). The repair pads only the ends that miss the margin;
 by default it also padded ends that met it narrowly, which accounted for most
 of the 5,500 buffers of route-3's global route stage. ``make hold-buffers``
 counts the hold buffers of a layout by the endpoints that they serve
-(release 1.0's layouts):
+(release 1.0's layouts, and release 2.0's in run signoff-5):
 
-=============================== ============ ============
-endpoints served                route-3      route-6
-=============================== ============ ============
-scan inputs                     8,270        84
-bank inputs                     2,125        0
-data inputs from ``tie_data``   853          426
-other data inputs               1,168        599
-output ports                    0            57
-mixed and logic                 300          6
-all hold buffers                12,716       1,172
-=============================== ============ ============
+=============================== ============ ============ ============
+endpoints served                route-3      route-6      signoff-5
+=============================== ============ ============ ============
+scan inputs                     8,270        84           73
+bank inputs                     2,125        0            1,279
+data inputs from ``tie_data``   853          426          269
+other data inputs               1,168        599          18
+output ports                    0            57           0
+mixed and logic                 300          6            3
+all hold buffers                12,716       1,172        1,642
+=============================== ============ ============ ============
 
 The causes, and what was done at each:
 
 * Scan inputs. A chain link has no logic, and at FF the 5% derate on the part
   of the tree that two neighbours do not share costs about as much as the
   flop's own delay. The chains are stitched again along the tree once it is
-  built (Scan), so that 90% of the links join flops of one leaf net.
-* Bank inputs. The lead was too short at FF (SRAM lead).
-* ``tie_data``. The input registers arrive after the mean at FF (Input port
-  registers). The lead that the port skew rule allows halves the buffers but
-  leaves about three a bit.
+  built (Scan), so that most links join flops of one leaf net.
+* Bank inputs. The lead is too short at FF: 65 to 75 ps in route-6, made by
+  latency offsets that delayed every other register; 25 to 45 ps on release
+  2.0's tree (Banks, Derivation), with the 11 ps gap of sign-off's extraction
+  counted in repair.
+* ``tie_data``. The input registers' late arrival at FF, under the OCV derate,
+  stands after the reference register's early one, so the input's hold from
+  the mean arrival needs padding; the 10 ps gap of sign-off's extraction is
+  counted in repair.
 * Other data inputs. Register pairs without logic between them on branches
-  that part high in the tree, as the scan links were. Their count moves from
+  that part high in the tree, as the scan links were. Their count moved from
   layout to layout with the share of cells that setup repair takes to SLVT
-  (92 in route-4, 599 in route-6), and was not worked further.
+  (92 in route-4, 599 in route-6); on release 2.0's shallower tree they need 18.
 
 Routing
 -------
