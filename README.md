@@ -78,6 +78,10 @@ buffer targets of release 2.0 were missed by every tree tried (runs/tree-1.rst l
 attempts and why), and the layout of record is the one that met the most of them while
 passing timing.
 
+CI (`make ci`) on a clean clone of commit 0712fb0 with an empty HOME passed all 17 steps in
+1,531 s, the equivalence of the routed netlist (with its gate copies folded) and the clock
+gate monitor (every gate and copy) among them.
+
 Releases 1.0 (commit faa8957) and 1.1 (commit d115fa6) are signed off and are rebuilt from
 their own commits (doc/release.rst); a release's `signoff lock` compares with the lock that
 stood at that release. Release 1.1's ECO patches, stages and configuration stay in its
