@@ -13,6 +13,10 @@ PNR_VERSION := $(shell $(PNR) -version 2>/dev/null)
 # which clocks the banks ahead of their input registers.
 export CLOCK_TREE_ARGS = -max_skew 30 -sink_clustering_size 48 -sink_clustering_max_diameter 80
 
+# Setup repair ahead of detailed routing sizes all of the design's cells together, for slack and
+# area. At global route, where few ends miss by little, it changes only a few cells at a time.
+export ROUTE_SETUP_REPAIR_ARGS = -few_cells
+
 # Hold repair pads only the ends that miss the hold margin; by default it also pads ends that
 # meet it narrowly.
 export HOLD_REPAIR_ARGS = -hold_missed_only
