@@ -6,6 +6,11 @@ source flow/scenes.tcl
 # The input stage's own extraction is read, since extracting here would drop the router's
 # patches from the database that goes on.
 read_spef [file rootname $::env(STAGE_INPUT)].spef
+# The port budgets count from the register nearest the mean clock arrival, which the SDC picks
+# when it is read. Read at load, without wires, it picked a register whose arrival at FF lay
+# 7 ps from the one that sign-off picks on its extraction (run tree-17a, scan_in[13]); read
+# again on the extracted wires, it picks as sign-off does.
+read_sdc $::env(FLOW_SDC)
 report_tns
 report_wns
 report_worst_slack -max
@@ -82,7 +87,9 @@ foreach port [all_inputs -no_clocks] {
 set input_clocks [get_pins [lsort -unique $input_clocks]]
 set_clock_uncertainty -hold [expr {8 + $::env(BANK_HOLD_GAP)}] $sram_clocks
 set_clock_uncertainty -hold [expr {8 + $::env(PORT_HOLD_GAP)}] $input_clocks
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)
+# Hold repair keeps the setup margin: left at its default of 0, it took the setup slack from
+# 31 to 16 ps in the flow with its buffers (run tree-19).
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)
 set_clock_uncertainty -hold 8 [concat $sram_clocks $input_clocks]
 detailed_placement
 foreach inst $locked {

@@ -112,9 +112,10 @@ export CLOCK_TREE_ARGS ?=
 export PORT_BUFFER = BUFx4_ASAP7_75t_R
 export SRAM_CLOCK_PIN = clk
 export CTS_SETUP_MARGIN = 0
-# Hold aims at sign-off's 5 ps plus the gap between the flow's extraction and sign-off's,
-# measured at 0.8 ps (SS) and 0.7 ps (FF) on the layout of the release scripts.
-export HOLD_MARGIN = 6
+# Hold aims at sign-off's 5 ps plus the gap between the flow's extraction and sign-off's on
+# register-to-register paths, up to 2.8 ps at FF (run tree-17a: +4.2 ps at sign-off after
+# repair to 7 ps).
+export HOLD_MARGIN = 8
 CLOCK_TREE_VARS = FAST_LIBS TYPICAL_LIBS PORT_BUFFER CLOCK_WIRE_LAYER CLOCK_BUFFERS CLOCK_ROOT_BUFFER CLOCK_SPINE_BUFFER \
   CLOCK_TAP_BUFFER CLOCK_LEAF_ROOT_BUFFER CLOCK_DIST_BUFFER CLOCK_LEVEL_BUFFER CLOCK_LEAF_LEVELS CLOCK_BANK_BUFFER CLOCK_BANK_GATE CLOCK_TAP_FANOUT CLOCK_GROUP_MIN CLOCK_GROUP_MAX CLOCK_CHANNEL_REPEATERS CLOCK_BALANCE_BUFFERS \
   CLOCK_BALANCE_GATES CLOCK_BALANCE_TOLERANCE CLOCK_BALANCE_ROUNDS WEST_INPUT_GATE WEST_INPUT_LEAD CLOCK_GATE_SIZES CLOCK_TREE_ARGS SRAM_CLOCK_PIN CTS_SETUP_MARGIN HOLD_MARGIN HOLD_REPAIR_ARGS SCAN_CHAINS
@@ -124,8 +125,10 @@ SCAN_ORDER_FILES = flow/scan_common.tcl flow/scan_order.tcl
 # GLOBAL ROUTE
 export ROUTE_ADJUSTMENT = 0.25
 export ROUTE_ADJUSTMENT_LOWEST = 0.5
-export ROUTE_SETUP_MARGIN = 20
-GLOBAL_ROUTE_VARS = FAST_LIBS TYPICAL_LIBS ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_LOWEST ROUTE_SETUP_MARGIN HOLD_MARGIN HOLD_REPAIR_ARGS
+# Setup repair at global route keeps 15 ps in hand: 20 ps cost 0.1 mW of upsized cells for
+# setup that sign-off did not need, 10 ps left setup at +15.5 ps at sign-off (runs tree-19, 19b).
+export ROUTE_SETUP_MARGIN = 15
+GLOBAL_ROUTE_VARS = FAST_LIBS TYPICAL_LIBS ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_LOWEST ROUTE_SETUP_MARGIN ROUTE_SETUP_REPAIR_ARGS HOLD_MARGIN HOLD_REPAIR_ARGS
 
 # DETAILED ROUTE AND ECO
 export ROUTE_GUIDES = $(JTF_BUILD)/global_route/jtf.guide
@@ -134,11 +137,12 @@ export ECO_SETUP_MARGIN = 20
 DETAIL_ROUTE_VARS = FAST_LIBS TYPICAL_LIBS ROUTE_GUIDES EXTRACTION_RULES
 # Sign-off's extraction reads the bank clock lines slower than the flow's: on the layout of
 # run tree-15 a bank input's hold slack at FF was +8.4 ps in the flow and -1.8 ps at sign-off.
-# On tree-16 an input port's register read -2.4 ps at sign-off after repair to 6 ps in the flow.
+# A register behind an input port read up to 6.5 ps below the flow at FF once the ECO stage
+# picked the ports' reference register on extracted wires (run tree-17a, scan_in[7]).
 # Hold repair in the ECO stages counts those gaps at the bank clock pins and at the clock pins
 # of the registers behind input ports.
 export BANK_HOLD_GAP = 11
-export PORT_HOLD_GAP = 10
+export PORT_HOLD_GAP = 8
 ECO_VARS = FAST_LIBS TYPICAL_LIBS EXTRACTION_RULES ECO_SETUP_MARGIN HOLD_MARGIN HOLD_REPAIR_ARGS PORT_BUFFER \
   BANK_HOLD_GAP PORT_HOLD_GAP SRAM_CLOCK_PIN
 

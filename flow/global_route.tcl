@@ -12,6 +12,8 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER) $::env(ROUTE_ADJUS
 # ROUTE
 global_route -congestion_report_file $stage_dir/congestion.rpt
 estimate_parasitics -global_routing
+# The port budgets' reference register is picked again on the routed estimates (see eco.tcl).
+read_sdc $::env(FLOW_SDC)
 report_tns
 report_wns
 report_worst_slack -max
@@ -23,7 +25,7 @@ report_worst_slack -min
 # hold repair here would pad the bank inputs for nothing.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) {*}$::env(ROUTE_SETUP_REPAIR_ARGS)
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt

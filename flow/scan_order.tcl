@@ -29,8 +29,10 @@ proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
-# Depth first from net, each time to the nearest flop or branch centre.
-proc tree_order {net position} {
+# Depth first from net, each time to the nearest flop or branch centre. With a goal, the flop
+# or branch nearest the goal is kept for last, and that branch is ordered towards the goal in
+# turn, so that the chain ends beside its scan_out pin.
+proc tree_order {net position {goal ""}} {
   global branches flops_on centre_of
   set items {}
   if {[dict exists $flops_on $net]} {
@@ -42,6 +44,20 @@ proc tree_order {net position} {
     foreach child [dict keys [dict get $branches $net]] {
       lappend items [list branch $child [dict get $centre_of $child]]
     }
+  }
+  set last {}
+  if {$goal ne "" && [llength $items] > 0} {
+    set best 0
+    set best_distance inf
+    for {set i 0} {$i < [llength $items]} {incr i} {
+      set d [distance $goal [lindex $items $i 2]]
+      if {$d < $best_distance} {
+        set best $i
+        set best_distance $d
+      }
+    }
+    set last [lindex $items $best]
+    set items [lreplace $items $best $best]
   }
   set order {}
   while {[llength $items] > 0} {
@@ -63,6 +79,14 @@ proc tree_order {net position} {
       set below [tree_order $object $position]
       lappend order {*}$below
       set position [centre [[lindex $below end] getBBox]]
+    }
+  }
+  if {[llength $last] > 0} {
+    lassign $last kind object point
+    if {$kind eq "flop"} {
+      lappend order $object
+    } else {
+      lappend order {*}[tree_order $object $position $goal]
     }
   }
   return $order
@@ -164,7 +188,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     dict set centre_of $net [list [expr {$x / [llength $list]}] [expr {$y / [llength $list]}]]
   }
   set start [centre [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]]
-  set order [tree_order $root $start]
+  set goal [centre [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]]
+  set order [tree_order $root $start $goal]
   if {[llength $order] != [llength [lindex $members $chain]]} {
     error "chain $chain: the tree order holds [llength $order] of [llength [lindex $members $chain]] flops"
   }
