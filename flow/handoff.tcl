@@ -9,8 +9,6 @@ foreach lib $::env(CORNER_LIBS) {
 
 # DESIGN
 read_db $::env(STAGE_INPUT)
-set ::clock_tree_built 1
-read_sdc $::env(MODEL_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # PARASITICS
@@ -18,6 +16,14 @@ set view $::env(STAGE_DIR)/$::env(DESIGN)_$::env(HANDOFF_CORNER)
 extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
 write_spef $view.spef
 read_spef $view.spef
+
+# CONSTRAINTS
+# Read once the wires are extracted, so that the port budgets count from the register that
+# sign-off picks as the one nearest the mean clock arrival; read without wires, the SDC picked
+# another, and hold from registers to the east output ports read about -6 ps at FF on release
+# 2.0's layout.
+set ::clock_tree_built 1
+read_sdc $::env(MODEL_SDC)
 report_worst_slack -max
 report_worst_slack -min
 

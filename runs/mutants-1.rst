@@ -97,3 +97,35 @@ Not checked
 - The synthesized netlist was not run with the monitor.
 - The survivor can only leave sign-off's count through a proof that finishes,
   or through a port that shows the station clock, and neither was tried.
+
+Against the monitor of release 2.0
+----------------------------------
+
+The monitor was changed for the gate copies of release 2.0 (it binds to every
+clock gate cell of the netlist and judges each gate and copy alone). The
+survivor was applied again by hand to a scratch copy of rtl/jtf_xbar.sv at
+commit 33567e4 (``data_bank`` of column 0 takes ``bank_read`` with bit 0 held
+at 1) and ``make clock-gates`` was run with that copy in place of the RTL
+file. Every one of the eleven runs passed the testbench and failed the
+monitor, which stopped the step before the netlist part:
+
+============= ============== ===========
+run           cycles checked mismatches
+============= ============== ===========
+workload      92,274         55,410
+warmup        216,349        118,045
+offset        254,062        145,710
+errors        169,687        103,111
+backpressure  106,887        73,863
+coefficients  219,987        121,535
+main_reset    149,679        108,885
+apb_reset     160,022        119,237
+sweep_start   64,247         64,247
+sweep_done    440,706        440,706
+sweep_apb     224,050        191,282
+============= ============== ===========
+
+On the RTL the monitor judges the 24 gate cells of the design (copies exist
+only in the layout's netlist). Sign-off's mutants check itself was not run
+again; the survivor stays a survivor there, since sign-off runs only the
+testbench.
