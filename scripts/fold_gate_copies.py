@@ -5,6 +5,10 @@ import sys
 
 INSTANCE = re.compile(r"^\s*([A-Za-z0-9_]+)\s+(\\\S+ |[A-Za-z_][A-Za-z0-9_$]*)\s*\((.*?)\);", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\(\s*(\\\S+ |[^\s()]+)\s*\)")
+# The kit's single-input cells: buffers BUF* and HB*, inverters INV* and the clock inverters
+# CKINVDC*, which repair also puts on enable nets.
+BUFFER = re.compile(r"(BUF|HB)")
+INVERTER = re.compile(r"(INV|CKINVDC)")
 
 
 def name_of(token):
@@ -29,7 +33,7 @@ def main():
         pins = {pin: name_of(net) for pin, net in PIN.findall(match.group(3))}
         instances[name] = (cell, pins)
         spans[name] = match.span()
-        if re.match(r"(BUF|INV)", cell) and "Y" in pins:
+        if (BUFFER.match(cell) or INVERTER.match(cell)) and "Y" in pins and "A" in pins:
             drivers[pins["Y"]] = name
 
     # A net's source through buffers and inverters, and the parity of the inverters passed.
@@ -39,7 +43,7 @@ def main():
             if net not in drivers:
                 return net, parity
             cell, pins = instances[drivers[net]]
-            if cell.startswith("INV"):
+            if INVERTER.match(cell):
                 parity ^= 1
             net = pins["A"]
         return net, parity
