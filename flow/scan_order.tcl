@@ -187,7 +187,16 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
     dict set centre_of $net [list [expr {$x / [llength $list]}] [expr {$y / [llength $list]}]]
   }
-  set start [centre [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]]
+  # The walk starts in the band, at the upper edge of the band (50 um above the core's middle,
+  # the band being 101 um tall) below the chain's scan_in pin, and ends at its scan_out pin.
+  # The register behind scan_in then takes the clock of a band group, near the mean, as
+  # sign-off's port register rule asks (within 40 ps): started at the pin on the north edge, a
+  # chain began in a north channel group, 44.5 ps after the mean at SS (signoff-6). Its last
+  # register stays beside the scan_out pin, in a north channel group (38.7 ps after the mean
+  # in trial 23b). Started and ended in the band's middle, the chains left 1.4 ps of hold at
+  # FF on a long link (runs/tree-2.rst, trial 22).
+  set band_edge [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2 + 50000}]
+  set start [list [lindex [centre [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]] 0] $band_edge]
   set goal [centre [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]]
   set order [tree_order $root $start $goal]
   if {[llength $order] != [llength [lindex $members $chain]]} {
