@@ -189,7 +189,7 @@ test or run that covers it.
    * - C4
      - Hold repair ran at SS and FF only, to 5 ps, and sign-off reads less than the flow's extraction, so +5 ps at sign-off is out of reach; TT is never repaired.
      - serious
-     - Hold repair has a TT scene beside SS and FF and a margin of 6 ps, sign-off's 5 ps and the measured gap of 0.8 ps (run before-1), and runs on extracted wires only, in two ECO rounds, since the estimates of the long clock lines were off by up to 90 ps.
+     - Hold repair has a TT scene beside SS and FF and runs on extracted wires only, in two ECO rounds, since the estimates of the long clock lines were off by up to 90 ps. Its margin is 8 ps, sign-off's 5 ps and the measured gap of up to 2.8 ps on register paths; the bank inputs and the registers behind input ports get their measured gaps (11 and 8 ps) as uncertainty, and the ECO stage picks the ports' reference register on extracted wires, as sign-off does (runs/tree-2.rst).
      - sign-off's ``slack`` (hold at SS, TT and FF, both modes); ``make hold-buffers``
    * - C5
      - There is no channel between columns 3 and 4 and no row under the ``clk`` pin, so the root buffer and trunk have no site.

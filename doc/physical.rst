@@ -322,38 +322,50 @@ bank clock pin                                   265
   reference register's early one, so they need hold buffers.
 * Total power. The layout of release 1.1's scripts (run before-1) drew
   234.22 mW, of which the clock network took 7.781 mW at TT. The goal in
-  ``signoff/jtf.toml`` is 234.22 - 7.781 / 4 = 232.27 mW.
+  ``signoff/jtf.toml`` is 234.22 - 7.781 / 4 = 232.27 mW. Run signoff-7 drew
+  232.59 mW. Against before-1, sign-off's per-instance power puts the tree
+  buffers with the nets that they drive 1.46 mW lower, the gates and copies 0.30 mW
+  higher, the flops 0.47 mW lower, and the logic with its repair buffers
+  0.02 mW higher; the last two move by some tenths between layouts with the
+  cells that setup repair sizes up (runs/tree-2.rst).
 
 Hold
 ~~~~
 
 Hold is repaired on extracted wires only, in the ECO stage and in a second
-ECO round on its result, at SS, TT and FF, to 6 ps: sign-off's 5 ps plus the
-gap between the flow's extraction and sign-off's, which was 0.8 ps at SS and
-0.7 ps at FF on run before-1. Two endpoint classes read lower at sign-off on
-the designed tree, and hold repair counts their gap as extra uncertainty at
-their clock pins: the bank inputs (11 ps; +8.4 ps in the flow against -1.8 ps
-at sign-off on tree-15) and the registers behind input ports (10 ps; -2.4 ps
-at sign-off after repair to 6 ps on tree-16). The placement and global routing estimates put
+ECO round on its result, at SS, TT and FF, to 8 ps: sign-off's 5 ps plus the
+gap between the flow's extraction and sign-off's on register-to-register
+paths, up to 2.8 ps at FF (a 7 ps margin gave +4.2 ps at sign-off in trial
+tree-17a, runs/tree-2.rst). Hold repair keeps the ECO stage's setup margin of
+20 ps; with its default of 0 it took the flow's setup from +31 to +16 ps.
+Two endpoint classes read lower at sign-off on the designed tree, and hold
+repair counts their gap as extra uncertainty at their clock pins: the bank
+inputs (11 ps; +8.4 ps in the flow against -1.8 ps at sign-off on tree-15)
+and the registers behind input ports (8 ps). The port budgets count from the
+register nearest the mean clock arrival, which the SDC picks when it is read;
+the ECO and global route stages read it again once their wires are known,
+since read at load without wires it picked another register than sign-off
+does, and scan-input hold read 7 to 13 ps lower at sign-off than in the flow
+(tree-17a). The placement and global routing estimates put
 the bank clock pins up to 90 ps away from where the routed bank lines put
 them, so repair at those stages padded the bank inputs for nothing (4,660
 buffers in trial tree-5). The repair pads only the ends that miss the margin;
 by default it also padded ends that met it narrowly, which accounted for most
 of the 5,500 buffers of route-3's global route stage. ``make hold-buffers``
 counts the hold buffers of a layout by the endpoints that they serve
-(release 1.0's layouts, and release 2.0's in run signoff-5):
+(release 1.0's layouts, and release 2.0's in runs signoff-5 and signoff-7):
 
-=============================== ============ ============ ============
-endpoints served                route-3      route-6      signoff-5
-=============================== ============ ============ ============
-scan inputs                     8,270        84           73
-bank inputs                     2,125        0            1,279
-data inputs from ``tie_data``   853          426          269
-other data inputs               1,168        599          18
-output ports                    0            57           0
-mixed and logic                 300          6            3
-all hold buffers                12,716       1,172        1,642
-=============================== ============ ============ ============
+=============================== ============ ============ ============ ============
+endpoints served                route-3      route-6      signoff-5    signoff-7
+=============================== ============ ============ ============ ============
+scan inputs                     8,270        84           73           41
+bank inputs                     2,125        0            1,279        1,484
+data inputs from ``tie_data``   853          426          269          281
+other data inputs               1,168        599          18           21
+output ports                    0            57           0            0
+mixed and logic                 300          6            3            0
+all hold buffers                12,716       1,172        1,642        1,827
+=============================== ============ ============ ============ ============
 
 The causes, and what was done at each:
 
@@ -364,10 +376,11 @@ The causes, and what was done at each:
 * Bank inputs. The lead is too short at FF: 65 to 75 ps in route-6, made by
   latency offsets that delayed every other register; 25 to 45 ps on release
   2.0's tree (Banks, Derivation), with the 11 ps gap of sign-off's extraction
-  counted in repair.
+  counted in repair. The 8 ps margin of signoff-7 (6 ps in signoff-5) pads
+  them 2 ps further.
 * ``tie_data``. The input registers' late arrival at FF, under the OCV derate,
   stands after the reference register's early one, so the input's hold from
-  the mean arrival needs padding; the 10 ps gap of sign-off's extraction is
+  the mean arrival needs padding; the 8 ps gap of sign-off's extraction is
   counted in repair.
 * Other data inputs. Register pairs without logic between them on branches
   that part high in the tree, as the scan links were. Their count moved from
@@ -424,8 +437,17 @@ and its repair see them, and stitched again after the clock tree is built:
   ``scan_out`` pin, which replaces the RTL's tie cell,
 * after the tree each chain keeps its flops and ports, and visits the branches
   of the tree depth first from its ``scan_in`` pin, taking the nearest branch
-  or flop first. In run route-6, 15,948 of the 17,782 links (90%) join two
-  flops of one leaf net, and most of the rest join sibling leaves,
+  or flop first, except that at each level the branch or flop nearest the
+  chain's ``scan_out`` pin is kept for last, so that the chain ends beside its
+  pin. The walk starts at the band's upper edge below the ``scan_in`` pin, so
+  that the register behind the pin takes a band group's clock, near the mean,
+  as sign-off's port register rule asks (within 40 ps); started at the pin,
+  a chain began in a north channel group, 44.5 ps after the mean (signoff-6).
+  In run route-6, 15,948 of the 17,782 links (90%) join two flops of one
+  leaf net, and most of the rest join sibling leaves. Before the last branch
+  was kept for last, chain 1 ended across the die from its pin, and the tree
+  stage's setup repair resized 31,635 cells for that link and took the SLVT
+  share from 4% to 20% (runs/tree-2.rst),
 * a synchronizer's first stage (a flop whose D comes from a reset port or from
   a flop of the other clock) never ends a chain. Where the order would end on
   one, the nearest flop before it moves to the end.

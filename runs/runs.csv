@@ -30,3 +30,5 @@ release-3,patched copy of release 1.1 (64504 cells),release sign-off of jtf and 
 before-1,folded RTL of version 2 (64504 cells),sign-off of release 1.1's scripts from a clean checkout of df9d2e3,74582,13069,64.8,-2.0,-2.0,4.6,not read,0,runs/before-1.rst
 tree-15,folded RTL of version 2 (64504 cells),designed clock tree; ECO stages on 8 threads (flow extraction),75078,13332,64.6,23.1,0.0,6.2,not read,0,runs/tree-1.rst
 signoff-5,folded RTL of version 2 (64504 cells),whole sign-off from a clean checkout of cb270d6 (tree-16 with the hold gaps),76040,13202,64.9,42.0,0.0,4.4,not read,0,runs/signoff-5.rst
+signoff-6,folded RTL of version 2 (64504 cells),whole sign-off from a clean checkout of 33567e4 (trial tree-21a: chains end at their scan_out pins; few-cell repair at global route),75079,13030,64.4,32.9,0.0,6.3,not read,0,runs/tree-2.rst
+signoff-7,folded RTL of version 2 (64504 cells),whole sign-off from a clean checkout of d81ecde (trial tree-23b: chains start in the band),75884,13136,64.5,29.2,0.0,6.9,not read,0,runs/signoff-7.rst

@@ -36,6 +36,12 @@ s-5   signoff-5 (tree-16)                          18.5   2,441   1,642  +38.4  
 21a   19 with hold repair keeping the ECO setup    5.0    374     1,914  +27.0   +32.9   +22.4 +13.9 +6.3  232.26
       margin (20 ps), route setup margin 15
 21b   21a with route setup margin 10               5.7    374     2,006  +20.8   +26.6   +22.4 +14.3 +5.8  232.59
+22    21a with each chain's walk started and       5.8    364     1,723  +24.7   +30.2   +21.3 +12.8 +1.4  232.63
+      ended in the band's middle below its pins
+23a   21a with the walk started in the band's      5.7    474     2,031  +21.5   +29.8   +22.1 +11.7 +5.7  232.59
+      middle, ended at the scan_out pin
+23b   21a with the walk started at the band's      5.7    362     1,827  +23.8   +29.2   +16.0 +12.8 +6.9  232.59
+      upper edge, ended at the scan_out pin
 ===== ============================================ ====== ======= ====== ======= ======= ===== ===== ===== =======
 
 SLVT share, flops above x1 and hold buffers are counted in the final DEF
@@ -82,9 +88,40 @@ Diagnosis
   +16.3 ps in trial 19, since it keeps setup only at 0 by default. Given the
   ECO setup margin (trial 21a) it kept +27.0 ps.
 
-Trial 21a's settings are the flow's (commit 33567e4); the layout rebuilt from
-the committed scripts in build/jtf had the same DEF as trial 21a (md5
-87baa6f8...).
+Trial 21a's settings went to a whole sign-off from a clean checkout of commit
+33567e4 (run signoff-6, the same DEF as the trial, md5 87baa6f8). It met the
+power goal (232.26 mW) and hold at FF (+6.3 ps), and failed sign-off's
+``clocks`` check on the port register rule::
+
+   fail port_skew/func/SS/clk: 0.0445 ns (at most 0.04),
+        gen_bank[24].u_bank.chip_enable$_SDFF_PP0_/CLK at 0.4465, mean 0.402;
+        1 of 375 port registers over
+
+The register is the first of a chain. Each chain walked the tree from its
+``scan_in`` pin on the north edge, and the nearest branch was then a north
+channel group, whose clock comes about 45 ps after the mean. Trials 22, 23a
+and 23b moved the walk's start into the band (sign-off's ``slack``, ``power``
+and ``clocks`` checks alone):
+
+========= ============================ ===================================
+trial     port skew, func SS           result
+========= ============================ ===================================
+22        32.3 ps (a west input)       hold +1.4 ps at FF, a scan link from
+                                       a lane register to a synchronizer's
+                                       first stage that the flow read at
+                                       +8 ps or more
+23a       40.2 ps (a chain's last      ``clocks`` fails
+          register, north channel)
+23b       38.7 ps (a chain's last      ``clocks`` passes; hold +6.9 ps at
+          register, north channel)     FF; 232.59 mW
+========= ============================ ===================================
+
+Trial 23b's order is the flow's (commit d81ecde); the layout rebuilt from the
+committed scripts had the same DEF as the trial (md5 79b2a90a). It draws
+0.33 mW more than signoff-6's layout: sign-off's per-instance power puts 471
+more setup repair buffers (5,593 against 5,122) at 0.27 mW of it, with the
+tree, gates and flops within 0.01 mW. The power goal stays open with that
+figure (signoff/pending).
 
 Bus plan repeater spacing
 -------------------------
