@@ -201,8 +201,9 @@ level                place                                                   cel
 root                 top of column 4's channel, the channel nearest the      1
                      ``clk`` pin (x 227.3 um); there is no row under the pin
 trunk and foot       down column 4's channel on M7 to the band, then west on 1
-                     M6 to the middle of the die (x 219.24 um), about 240 um;
-                     the foot buffer stands there in the middle of the band
+                     M6 to the middle of the die (x 219.24 um), about 240
+                     um; the foot buffer stands there in the middle of the
+                     band
 spine halves         x 110.70 and 327.78 um, 108.5 um from the foot           2
 spine quarters       x 56.43, 164.97, 273.51 and 382.05 um, 54.3 um further   4
 column buffers       under each channel's middle, 27.1 um further             8

@@ -142,19 +142,23 @@ the RTL, the bench and the reference model, and a new layout of the same
 outline and pins whose ``clk`` network is designed from the floorplan
 (doc/physical.rst, Clock structure).
 
-Release 2.0 is not signed off. The whole sign-off run signoff-5, ``make
-signoff`` from a clean checkout of commit cb270d6, ended in::
+Release 2.0 is not signed off, and no release run was made, since
+``signoff --release`` needs an empty pending list. The whole sign-off run
+signoff-7, ``make signoff`` from a clean checkout of commit d81ecde, ended in
+SIGNOFF FAIL on ``goals`` alone: every timing, layout and function check
+passed (``slack``, ``clocks``, ``drc``, ``lvs``, ``equiv``, ``gatesim``,
+``mutants`` among them), and two of release 2.0's own goals did not: the
+``clk`` register skew (90.5 ps against 35 ps) and the total power (232.59 mW
+against 232.27 mW). The run also asked for the removal of the pending rows of
+hold at FF, which passes at +6.9 ps; the rows were removed after the run.
 
-   SIGNOFF FAIL jtf (not signed off): 27 passed; failed: goals
-
-Every timing, layout and function check passed, and four of release 2.0's own
-goals did not: the ``clk`` register skew (83.4 ps against 35 ps), the total
-power (234.40 mW against 232.27 mW) and the worst hold at FF in both modes
-(+4.39 ps against +5 ps). Of the clock targets that the project's own check
-judges, the mean arrival (405 ps at SS against at most 480 ps), the cell count
-(10 to every register) and the equal count below every tap are met, and the
-tree buffers, bank lead, port group offsets, clock network power (6.575 mW
-against 7.781 mW before, -15.5% against the -25% planned) and hold buffers
-are missed. Every miss stands in signoff/pending with its figure and cause,
-after the trees of runs/tree-1.rst, and the hand-off views of this layout are
-written by ``make handoff``.
+The mean arrival (403 ps at SS against at most 480 ps), the cell count (10 to
+every register, 4 below every tap), the worst hold (+16.0, +12.8 and +6.9 ps
+at SS, TT and FF) and the worst setup (+29.2 ps) meet their targets. The tree
+buffers, bank lead, port group offsets, clock network power and hold buffers,
+which the project's own ``make clock-targets`` judges, are missed. Every miss
+stands in signoff/pending with its figure and cause, after the trees of
+runs/tree-1.rst and the layouts of runs/tree-2.rst; run signoff-6 (commit
+33567e4) met the power goal at 232.26 mW but failed sign-off's port register
+rule, which the scan order of d81ecde mends. The hand-off views of this
+layout are written by ``make handoff``.

@@ -13,29 +13,29 @@ block with a 1.25 GHz main clock and an APB configuration port.
 ## Release 2.0: designed clock network
 
 Release 2.0 has release 1.1's function (the `SATURATED` count is now part of the RTL,
-the bench and the model) on a new layout of the same outline and pins, whose `clk`
-network is built by script from the floorplan: a root at the top of column 4's channel,
-a trunk to the middle of the band, an equal-length H-tree to two taps under each column,
-gate copies and distribution buffers for every group of registers, the tree builder only
-below those, and bank lines that skip the register levels (doc/physical.rst, Clock
-structure). Figures of run signoff-5, `make signoff` from a clean checkout of commit
-cb270d6 (runs/signoff-5.rst); the "before" column is release 1.1's scripts on the same RTL
-(run before-1). Figures that depend on the SRAM's typical-only timing view or on the 5 mW
-per bank estimate are estimates.
+the bench and the model) on a new layout of the same outline and pins, whose `clk` network
+is built by script from the floorplan: a root at the top of column 4's channel, a trunk to
+the middle of the band, an equal-length H-tree to two taps under each column, gate copies
+and distribution buffers for every group of registers, the tree builder only below those,
+and bank lines that skip the register levels (doc/physical.rst, Clock structure). Figures
+of run signoff-7, `make signoff` from a clean checkout of commit d81ecde
+(runs/signoff-7.rst); the "before" column is release 1.1's scripts on the same RTL (run
+before-1). Figures that depend on the SRAM's typical-only timing view or on the 5 mW per
+bank estimate are estimates.
 
-| target | release 2.0 bound | before-1 | release 2.0 (signoff-5) | met |
+| target | release 2.0 bound | before-1 | release 2.0 (signoff-7) | met |
 |---|---|---|---|---|
-| mean `clk` register arrival, SS | at most 480 ps | 583 ps | 405 ps | yes |
+| mean `clk` register arrival, SS | at most 480 ps | 583 ps | 403 ps | yes |
 | cells between the `clk` pin and a register | at most 16, the same below each tap | 19 to 25 | 10 for every register, 4 below its tap | yes |
 | `clk` tree buffers | at most 1,400 | 1,827 | 1,661 | no |
-| `clk` register skew, SS | at most 35 ps | 41.7 ps | 83.4 ps | no |
-| bank lead over the registers driving the bank inputs, FF | at least 65 ps, no hold buffer ahead of a bank input | 56.7 ps, 0 | 25.2 ps, 1,279 | no |
-| each port group against the clock's mean, SS and FF | within 5 ps (west inputs at -25 ps) | 10 group offsets off | 14 group offsets off; port skew 39.5 ps (sign-off's bound 40 ps) | no |
-| clock network power, TT, workload | at most 5.836 mW (-25%) | 7.781 mW | 6.575 mW (-15.5%) | no |
-| `power_mw` | at most 232.27 mW | 234.22 mW | 234.40 mW | no |
-| worst hold SS / TT / FF, both modes | at least +5 ps each | +7.1 / +6.8 / +4.6 ps | +13.6 / +6.1 / +4.4 ps | no (FF) |
-| hold buffers | at most 1,172 | 776 | 1,642 | no |
-| worst setup, SS | at least +17.0 ps | -1.95 ps | +42.0 ps | yes |
+| `clk` register skew, SS | at most 35 ps | 41.7 ps | 90.5 ps | no |
+| bank lead over the registers driving the bank inputs, FF | at least 65 ps, no hold buffer ahead of a bank input | 56.7 ps, 0 | 28.7 ps, 1,484 | no |
+| each port group against the clock's mean, SS and FF | within 5 ps (west inputs at -25 ps) | 10 group offsets off | 11 group offsets off; port skew 38.7 ps (sign-off's bound 40 ps) | no |
+| clock network power, TT, workload | at most 5.836 mW (-25%) | 7.781 mW | 6.636 mW (-14.7%) | no |
+| `power_mw` | at most 232.27 mW | 234.22 mW | 232.59 mW | no |
+| worst hold SS / TT / FF, both modes | at least +5 ps each | +7.1 / +6.8 / +4.6 ps | +16.0 / +12.8 / +6.9 ps | yes |
+| hold buffers | at most 1,172 | 776 | 1,827 | no |
+| worst setup, SS | at least +17.0 ps | -1.95 ps | +29.2 ps | yes |
 
 ![clock network](doc/jtf_clock.png)
 
@@ -45,42 +45,48 @@ each channel, and the leaf nets below the gates in the band.
 
 ## Targets and results
 
-The specification's targets, on the release 2.0 layout (run signoff-5) unless stated.
+The specification's targets, on the release 2.0 layout (run signoff-7) unless stated.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| main clock `clk`, setup at SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | 0.8 ns, slack >= 0 | +42.0 ps (estimate on bank paths) | signoff-5 |
-| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +13.6 ps at SS, +6.1 ps at TT, +4.4 ps at FF | signoff-5 |
-| APB clock `pclk`, asynchronous | 10 ns | met in both modes | signoff-5 |
-| scan shift, both clocks | 10 ns | setup +213 ps, hold +4.4 ps; chains shifted by `make scan-check` | signoff-5 |
-| west input delay | 360 ps | met, port skew 39.5 ps | signoff-5, `make ports` |
-| east output delay | 400 ps | met | signoff-5, `make ports` |
-| APB input and output delay | 40% of 10 ns | met | signoff-5 |
-| latency, bank read to east port, equal across lanes | at most 22 cycles | 21, 20, 19, 18 by slot in both lanes, on RTL and on the routed netlist | `make latency` in signoff-5 |
+| main clock `clk`, setup at SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | 0.8 ns, slack >= 0 | +29.2 ps (estimate on bank paths) | signoff-7 |
+| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +16.0 ps at SS, +12.8 ps at TT, +6.9 ps at FF | signoff-7 |
+| APB clock `pclk`, asynchronous | 10 ns | met in both modes | signoff-7 |
+| scan shift, both clocks | 10 ns | setup +208 ps, hold +6.9 ps; chains shifted by `make scan-check` | signoff-7 |
+| west input delay | 360 ps | met, port skew 38.7 ps | signoff-7, `make ports` |
+| east output delay | 400 ps | met | signoff-7, `make ports` |
+| APB input and output delay | 40% of 10 ns | met | signoff-7 |
+| latency, bank read to east port, equal across lanes | at most 22 cycles | 21, 20, 19, 18 by slot in both lanes, on RTL and on the routed netlist | `make latency` in signoff-7 |
 | filter rate | at least 1,980 per 1,000 cycles | 1,997 | bench workload run |
-| outline, square at 63% starting utilization | fixed at RTL freeze | die 438.48 um (192,265 um2), core 434.16 um, 63.1% at start, 64.9% routed | signoff-5 goals |
+| outline, square at 63% starting utilization | fixed at RTL freeze | die 438.48 um (192,265 um2), core 434.16 um, 63.1% at start, 64.5% routed | signoff-7 goals |
 | pin edges | record west, outputs east, APB, clocks, resets and scan north | as specified, unchanged since release 1.0 | `make check-floorplan` |
 | bus plan | stations, regions, repeaters every 150 um | every rule met but one: 20 of 2,016 write-bus hops to the banks stretch to 159.7 um between repeaters (open) | `make check-floorplan`, `make bus-lengths` |
-| signal layers | M1 to M7; power M8, M9 | M2 to M7 signals, M8 and M9 power mesh | signoff-5 routing |
-| SLVT share | at most 35% of cells | 18.5% | `make vt-share` in signoff-5 |
-| static IR drop | within 3% per rail, 5 mW per bank | 0.73% (5.1 mV) at 234.4 mW (estimate) | signoff-5 |
-| DRC and LVS | no error class beyond a stock block's | pass | signoff-5 |
+| signal layers | M1 to M7; power M8, M9 | M2 to M7 signals, M8 and M9 power mesh | signoff-7 routing |
+| SLVT share | at most 35% of cells | 5.7% | `make vt-share` in signoff-7 |
+| static IR drop | within 3% per rail, 5 mW per bank | 0.69% (4.9 mV) at 232.6 mW (estimate) | signoff-7 |
+| DRC and LVS | no error class beyond a stock block's | pass | signoff-7 |
 | full scan and clock gating | throughout | every flop on a chain, 81 clock gates and 75 copies | `make scan-check`, clock report |
 
 ## Status
 
-Release 2.0 is not signed off. Run signoff-5 ended in SIGNOFF FAIL on `goals` alone (27
-checks passed, `slack`, `drc`, `lvs`, `equiv`, `gatesim` and `mutants` among them): skew,
-total power and hold at FF miss their release 2.0 goals. The open items stand in signoff/pending with
-their best figures and causes, the bus plan's repeater spacing on 20 write-bus hops among
-them (since the folded RTL's first placement): the skew, bank lead, tree buffer, clock power and hold
-buffer targets of release 2.0 were missed by every tree tried (runs/tree-1.rst lists the
-attempts and why), and the layout of record is the one that met the most of them while
-passing timing.
+Release 2.0 is not signed off, and issue 15 is closed under its second ending: the targets
+missed after three or more well-founded attempts stand in signoff/pending with their best
+figures and causes. Run signoff-7 (`make signoff` from a clean checkout of d81ecde) ended in
+SIGNOFF FAIL on `goals` alone (26 checks passed, `slack`, `clocks`, `drc`, `lvs`,
+`equiv`, `gatesim` and `mutants` among them): the `clk` register skew (90.5 ps against 35 ps)
+and the total power (232.59 mW against 232.27 mW) miss their release 2.0 goals, and the
+run, made before the list was updated, also asked for the removal of the two rows of hold at
+FF, which now passes (+6.9 ps). Hold, setup, mean arrival and cell count meet their targets;
+the skew, bank lead, tree buffer, port group, clock power and hold buffer targets were
+missed by every tree tried (runs/tree-1.rst), and the total power by every layout since
+(runs/tree-2.rst: 232.26 mW on run signoff-6's layout, whose chains began in a north channel
+group and failed sign-off's port register rule at 44.5 ps). The bus plan's repeater spacing
+on 20 write-bus hops (since the folded RTL's first placement) stays open after three
+attempts. No release run was made, since `signoff --release` needs an empty pending list.
 
-CI (`make ci`) on a clean clone of commit 0712fb0 with an empty HOME passed all 17 steps in
-1,531 s, the equivalence of the routed netlist (with its gate copies folded) and the clock
-gate monitor (every gate and copy) among them.
+CI (`make ci`) on a clean clone of commit d81ecde with an empty HOME passed all 17 steps in
+1,457 s (24 minutes), the equivalence of the routed netlist with its gate copies folded and
+the clock gate monitor among them.
 
 Releases 1.0 (commit faa8957) and 1.1 (commit d115fa6) are signed off and are rebuilt from
 their own commits (doc/release.rst); a release's `signoff lock` compares with the lock that
@@ -99,9 +105,14 @@ Known weaknesses:
 * The locked design list names version 1's bench runs, so sign-off's bench and gate-level
   checks do not run the `saturation` run; it is listed as an extra run for coverage and
   mutants, and `make saturation` runs it on the RTL and the routed netlist.
-* The flow's extraction reads the bank and input port hold 10 to 11 ps above sign-off's;
-  hold repair adds that gap as uncertainty at those clock pins, measured on two layouts
-  only.
+* The flow's extraction reads the bank hold about 11 ps and the input port hold up to
+  6.5 ps above sign-off's, and register paths up to 2.8 ps; hold repair adds those gaps as
+  margin and uncertainty, measured on a few layouts only (runs/tree-1.rst, runs/tree-2.rst).
+* Layout results scatter with small changes: layouts that differed only in the scan order
+  drew 232.26 to 232.63 mW and 1,723 to 2,031 hold buffers (runs/tree-2.rst).
+* Sign-off's port register rule passes at 38.7 ps against its 40 ps bound: the last register
+  of a chain stands beside its `scan_out` pin in a north channel group, whose clock comes
+  late. Run signoff-6's layout failed the rule at 44.5 ps on a chain's first register.
 * The flow's placement and global routing estimates of the long clock lines are off by up
   to 90 ps, so hold is repaired on extracted wires only, in two ECO rounds.
 * The router writes the clock trunk's non-default rule as tapers at the default width, so
