@@ -69,9 +69,8 @@ The specification's targets, on the release 2.0 layout (run signoff-7) unless st
 
 ## Status
 
-Release 2.0 is not signed off, and issue 15 is closed under its second ending: the targets
-missed after three or more well-founded attempts stand in signoff/pending with their best
-figures and causes. Run signoff-7 (`make signoff` from a clean checkout of d81ecde) ended in
+Release 2.0 is not signed off: the targets missed after three or more well-founded
+attempts stand in signoff/pending with their best figures and causes. Run signoff-7 (`make signoff` from a clean checkout of d81ecde) ended in
 SIGNOFF FAIL on `goals` alone (26 checks passed, `slack`, `clocks`, `drc`, `lvs`,
 `equiv`, `gatesim` and `mutants` among them): the `clk` register skew (90.5 ps against 35 ps)
 and the total power (232.59 mW against 232.27 mW) miss their release 2.0 goals, and the
