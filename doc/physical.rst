@@ -330,6 +330,96 @@ bank clock pin                                   265
   0.02 mW higher; the last two move by some tenths between layouts with the
   cells that setup repair sizes up (runs/tree-2.rst).
 
+Bank window
+~~~~~~~~~~~
+
+The bank's timing view gives 218 ps from clock to read data at every corner,
+and 50 ps of setup and hold at its inputs. The lead of a bank clock pin over
+the registers of its column is bounded from both sides:
+
+* Bank input hold. The registers that drive a bank's inputs stand beside its
+  pins, so the data path is the register's clock-to-output and its output
+  inverter (about 30 ps at FF) and a short wire. With the bank's 50 ps of hold,
+  8 ps of uncertainty, the hold margin of repair (8 ps) and the gap between the
+  flow's extraction and sign-off's on these paths (11 ps in the first round),
+  a lead of about 47 ps is the least that needs no hold buffer. The target is
+  at least 65 ps at FF, in every column, which leaves room for the skew inside
+  a column's registers.
+* Read capture hold. Read data leaves the bank 218 ps after its clock at
+  every corner and reaches its capture register in the band after at least
+  the crossbar's read mux. With the register's hold and 8 ps of uncertainty,
+  a lead above about 175 ps (north banks) or 190 ps (south banks) leaves less
+  than 20 ps of hold. Because the bank's delay does not scale with the
+  corner, this bound is the same at SS, TT and FF, and it binds at SS, where
+  the lead is largest.
+
+A path of cells scales from FF to SS by about 1.8, as the register tree does
+(mean register arrival 433 ps at SS and 239 ps at FF in signoff-7), so the
+lead at SS is about 1.8 times the lead at FF. The window is then a lead of 65
+to 97 ps at FF, or 117 to 175 ps at SS. The bank paths aim at 145 ps at SS
+(about 80 ps at FF), the middle of the window, for every column:
+
+====== ============================= ============== ==============
+column bank path                     planned lead   planned lead
+                                     SS (ps)        FF (ps)
+====== ============================= ============== ==============
+0 to 7 north, from the root          145            80
+0 to 7 south, from the trunk's foot  145 at most    80 at most
+====== ============================= ============== ==============
+
+The clock tree stage reaches the plan by cells. A bank path whose lead at SS
+on the placement estimate exceeds 145 ps by more than 10 ps gets delay cells
+after its gate (a ``BUFx6f`` that drives the two clock pins, then ``HB2xp67``
+cells ahead of it), one a round, where they switch only while the bank is
+enabled. A south path has more wire than cells after the foot and comes out
+below the plan; it gets no cells, and its lead is what the topology gives.
+
+Long lines
+~~~~~~~~~~
+
+A line of length L on single-width M6 or M7 (r about 12 ohm/um, c about
+0.2 fF/um) has a wire delay of about 0.38 r c L squared, 52 ps for the 240 um
+trunk. One repeater in its middle halves the wire term (0.19 r c L squared)
+and adds a buffer's delay (about 12 ps at FF and 22 ps at SS for ``BUFx16f``
+at that load), so repeating pays at FF above about 160 um and at SS above
+about 220 um. The 215 um south channel lines get one repeater. The trunk
+(240 um) gains a few ps at FF and nothing at SS, and stays unrepeated; the
+north lines (108 um from each line buffer) and the spine segments (at most
+108 um) stay unrepeated.
+
+Clock power and buffer budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release 2.0 target is a clock network of at most 5.836 mW at TT with the
+workload's activity, and at most 1,400 tree buffers. Signoff-7 measured
+6.636 mW and 1,661 buffers. The budget by component, each with its lever:
+
+================================ ========= ======== ==================================================
+component                        signoff-7 budget   lever
+                                 (mW)      (mW)
+================================ ========= ======== ==================================================
+clock wires                      2.114     1.95     north banks fed along the top edge (about 1.2 mm
+                                                    of bank line instead of 3.4 mm)
+tree buffers and inverters       3.423     2.70     the smaller sizing of trial P3 above the gates,
+                                                    larger leaf clusters, fewer copies
+clock gates and copies           0.226     0.20     a copy only where its group exceeds a leaf cluster
+tree input pins                  0.873     0.75     fewer and smaller buffers
+bank paths (delay after gate)    in above  0.05     placed after the bank gates
+total                            6.636     5.65
+================================ ========= ======== ==================================================
+
+================================ ========= ========
+level                            signoff-7 budget
+================================ ========= ========
+root, foot, spine, column        15        15
+taps (band and channel)          20        36
+channel repeaters                16        16
+bank lines and delay cells       11        45
+distribution and level buffers   154       150
+leaf levels of the tree builder  1,445     1,130
+total                            1,661     1,392
+================================ ========= ========
+
 Hold
 ~~~~
 
