@@ -282,13 +282,14 @@ clock-report: $(TIMING_DEF) $(TIMING_SPEF) $(filter $(TIMING_LIB_DIR)/%,$(TIMING
 # same RTL (run before-1).
 CLOCK_POWER_REPORT ?= $(POWER_OUT)/clock_power.rpt
 CLOCK_POWER_BEFORE_MW ?= 7.781
-CLOCK_WEST_LEAD ?= 25
+CLOCK_WEST_LEAD_SS ?= 25
+CLOCK_WEST_LEAD_FF ?= 15
 HOLD_REPORT ?= $(dir $(HOLD_DEF))hold_buffers.rpt
 
 clock-targets:
 	python3 scripts/clock_targets.py --clock $(TIMING_DIR)/clock.tsv --ports $(TIMING_DIR)/ports.tsv \
 	  --hold $(HOLD_REPORT) --power "$(CLOCK_POWER_REPORT)" --power-before "$(CLOCK_POWER_BEFORE_MW)" \
-	  --west-lead $(CLOCK_WEST_LEAD)
+	  --west-lead-ss $(CLOCK_WEST_LEAD_SS) --west-lead-ff $(CLOCK_WEST_LEAD_FF)
 
 # CLOCK NETWORK POWER
 # The workload run on the RTL gives the share of clk cycles in which each clock gate pulses, over

@@ -98,7 +98,8 @@ def main():
     parser.add_argument("--hold", required=True, help="report of the hold buffers by class")
     parser.add_argument("--power", default="", help="clock power report")
     parser.add_argument("--power-before", default="", help="clock network power of the earlier tree, mW")
-    parser.add_argument("--west-lead", type=float, default=25.0, help="planned lead of the west input registers, ps")
+    parser.add_argument("--west-lead-ss", type=float, required=True, help="planned lead of the west input registers at SS, ps")
+    parser.add_argument("--west-lead-ff", type=float, required=True, help="planned lead of the west input registers at FF, ps")
     arguments = parser.parse_args()
 
     judge = Judge()
@@ -168,12 +169,14 @@ def main():
     clock_target("hold buffers ahead of a bank input", bank_hold_buffers)
 
     # PORT GROUPS
-    # The west input registers are clocked ahead of the mean by plan, the others at the mean.
+    # The west input registers are clocked ahead of the mean by a lead planned per corner, the
+    # others at the mean.
+    west_leads = {"SS": arguments.west_lead_ss, "FF": arguments.west_lead_ff}
     try:
         offsets, unregistered = read_port_offsets(arguments.ports)
         for (group, clock_name), corners in sorted(offsets.items()):
-            planned = -arguments.west_lead if group == "west inputs" else 0.0
             for corner in ("SS", "FF"):
+                planned = -west_leads[corner] if group == "west inputs" else 0.0
                 target = f"{group} ({clock_name}) mean less clock mean at {corner}"
                 if corner not in corners:
                     judge.error(target, f"no {corner} row in {arguments.ports}")
