@@ -20,6 +20,8 @@ foreach inst $port_registers {
 # LEGALIZATION
 detailed_placement
 improve_placement
+
+source flow/bus_repeaters.tcl
 check_placement
 
 estimate_parasitics -placement

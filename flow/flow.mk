@@ -77,7 +77,17 @@ export PLACE_SETUP_MARGIN = 0
 # Repair keeps wires shorter than the bus plan's repeater spacing of 150 um, with room for
 # legalization.
 export REPEATER_SPACING = 120
-DETAIL_PLACE_VARS = PLACE_SETUP_MARGIN REPEATER_SPACING WEST_INPUT_CELLS EAST_OUTPUT_CELLS
+# Stations of every bus of the bus plan, whose nets to the next register get a placed repeater
+# wherever a load lies farther than the plan's spacing after repair and legalization.
+export BUS_STATION_CELLS = u_west.input_data* u_west.encode_* u_west.first_station_* u_west.write_* \
+  u_seq.request_* u_xbar.read_address* u_xbar.gen_column*.column_read* u_xbar.gen_column*.north_capture* \
+  u_xbar.gen_column*.south_capture* u_xbar.gen_column*.column_data* u_xbar.gen_column*.band_station* \
+  u_xbar.lane_code* gen_lane*.u_lane.out_sample* gen_lane*.u_lane.tag_q* gen_lane*.u_lane.valid_q* \
+  u_east.station_* u_east.u_beat_fifo.out_* u_east.u_result_fifo.out_*
+export BUS_REPEATER_SPACING = 150
+export BUS_REPEATER_CELL = BUFx4f_ASAP7_75t_L
+DETAIL_PLACE_VARS = PLACE_SETUP_MARGIN REPEATER_SPACING WEST_INPUT_CELLS EAST_OUTPUT_CELLS MACRO_HALO_X \
+  BUS_STATION_CELLS BUS_REPEATER_SPACING BUS_REPEATER_CELL
 
 # CLOCK TREE
 export CLOCK_WIRE_LAYER = M5
@@ -179,7 +189,7 @@ $(eval $(call flow_stage,taps,$(JTF_BUILD)/scan_swap/jtf.odb,$(JTF_BUILD)/scan_s
 $(eval $(call flow_stage,power_grid,$(JTF_BUILD)/taps/jtf.odb,$(JTF_BUILD)/taps/jtf.def,$(POWER_GRID_VARS)))
 $(eval $(call flow_stage,global_place,$(JTF_BUILD)/power_grid/jtf.odb,$(JTF_BUILD)/power_grid/jtf.def,$(GLOBAL_PLACE_VARS)))
 $(eval $(call flow_stage,scan_stitch,$(JTF_BUILD)/global_place/jtf.odb,$(JTF_BUILD)/global_place/jtf.def flow/scan_common.tcl,$(SCAN_STITCH_VARS)))
-$(eval $(call flow_stage,detail_place,$(JTF_BUILD)/scan_stitch/jtf.odb,$(JTF_BUILD)/scan_stitch/jtf.def,$(DETAIL_PLACE_VARS)))
+$(eval $(call flow_stage,detail_place,$(JTF_BUILD)/scan_stitch/jtf.odb,$(JTF_BUILD)/scan_stitch/jtf.def flow/bus_repeaters.tcl,$(DETAIL_PLACE_VARS)))
 $(eval $(call flow_stage,clock_tree,$(JTF_BUILD)/detail_place/jtf.odb,$(JTF_BUILD)/detail_place/jtf.def $(ROUTE_FILES) $(SCAN_ORDER_FILES) flow/port_buffers.tcl,$(CLOCK_TREE_VARS)))
 $(eval $(call flow_stage,global_route,$(JTF_BUILD)/clock_tree/jtf.odb,$(JTF_BUILD)/clock_tree/jtf.def $(ROUTE_FILES),$(GLOBAL_ROUTE_VARS)))
 $(eval $(call flow_stage,detail_route,$(JTF_BUILD)/global_route/jtf.odb,$(JTF_BUILD)/global_route/jtf.def $(ROUTE_GUIDES) $(ROUTE_FILES),$(DETAIL_ROUTE_VARS)))
