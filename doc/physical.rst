@@ -514,10 +514,31 @@ second write station at the middle of the band, the west input register
 beside the west pins and the east FIFO output registers beside the east pins.
 The two port blocks are held while placement repair runs, and move only to
 legalize. The rest is left to the placer. Placement repair puts a repeater on
-every wire longer than 120 um, which keeps each stretch under the plan's
-150 um after legalization (at 135 um, four stretches still reached 153.7 um,
-run route-6). It sizes the repeaters for timing, mostly ``INVx1`` to
-``BUFx6f``, smaller than the trial's ``BUFx8`` to ``BUFx12f``.
+every wire longer than 120 um and sizes the repeaters for timing, mostly
+``INVx1`` to ``BUFx6f``, smaller than the trial's ``BUFx8`` to ``BUFx12f``.
+
+Repair does not count a slew buffer's net as long when its loads lie close
+together, and such nets left 20 write-bus hops with a stretch of up to
+159.7 um. The placement stage therefore places the last repeaters itself,
+after repair and legalization, on the placement that the check reads:
+
+* It follows every net from a station register (``BUS_STATION_CELLS``) or a
+  bank's read data through logic to the next register, and measures each
+  load's distance from its driver as the check does.
+* Each load farther than 150 um gets a ``BUFx4f`` halfway along the route to
+  it, at the bend point that lies beside the banks rather than on them. Far
+  loads within 15 um of each other share one repeater, so loads in two
+  channels get one each.
+* Only the new repeaters are legalized, with every other cell locked, so no
+  other stretch changes.
+* The repeaters are then fixed, which keeps every later legalization from
+  moving them, and marked with ``set_dont_touch``, which keeps repair from
+  sizing or removing them. Their nets stay free, so setup and hold repair can
+  still buffer or pad behind them.
+
+On the current netlist this places five repeaters on three nets, and the
+longest stretch falls to 137.0 um. The five keep their cell, place and nets
+through the clock tree, routing and both ECO rounds (run bus-2).
 
 The CI check (``make check-floorplan``) holds the placed design to the table.
 It finds each station by register name and checks its count and region. It

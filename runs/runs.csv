@@ -32,3 +32,4 @@ tree-15,folded RTL of version 2 (64504 cells),designed clock tree; ECO stages on
 signoff-5,folded RTL of version 2 (64504 cells),whole sign-off from a clean checkout of cb270d6 (tree-16 with the hold gaps),76040,13202,64.9,42.0,0.0,4.4,not read,0,runs/signoff-5.rst
 signoff-6,folded RTL of version 2 (64504 cells),whole sign-off from a clean checkout of 33567e4 (trial tree-21a: chains end at their scan_out pins; few-cell repair at global route),75079,13030,64.4,32.9,0.0,6.3,not read,0,runs/tree-2.rst
 signoff-7,folded RTL of version 2 (64504 cells),whole sign-off from a clean checkout of d81ecde (trial tree-23b: chains start in the band),75884,13136,64.5,29.2,0.0,6.9,not read,0,runs/signoff-7.rst
+bus-2,folded RTL of version 2 (64504 cells),final stage on 4 threads with placed bus repeaters (flow extraction),75990,13147,64.5,21.9,0.0,8.1,not read,0,runs/bus-2.rst
