@@ -33,3 +33,5 @@ signoff-5,folded RTL of version 2 (64504 cells),whole sign-off from a clean chec
 signoff-6,folded RTL of version 2 (64504 cells),whole sign-off from a clean checkout of 33567e4 (trial tree-21a: chains end at their scan_out pins; few-cell repair at global route),75079,13030,64.4,32.9,0.0,6.3,not read,0,runs/tree-2.rst
 signoff-7,folded RTL of version 2 (64504 cells),whole sign-off from a clean checkout of d81ecde (trial tree-23b: chains start in the band),75884,13136,64.5,29.2,0.0,6.9,not read,0,runs/signoff-7.rst
 bus-2,folded RTL of version 2 (64504 cells),final stage on 4 threads with placed bus repeaters (flow extraction),75990,13147,64.5,21.9,0.0,8.1,not read,0,runs/bus-2.rst
+ndr-1,folded RTL of version 2 (64504 cells),final (flow figures on build/jtf from the clock tree stage; signoff-7 placement; clock lines at the wide width of the layer tables),73194,12862,64.3,23.1,0.0,8.2,not read,0,runs/ndr-1.rst
+estimate-1,folded RTL of version 2 (64504 cells),detailed route from the tree stage with the fitted clock layer values (not kept),73399,12875,64.3,19.3,0.0,-16.2 (before hold repair),not read,not read,runs/estimate-1.rst
