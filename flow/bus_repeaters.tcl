@@ -174,7 +174,7 @@ while {[llength $queue] > 0} {
 
   set name bus_repeater_[llength $repeaters]
   set inst [odb::dbInst_create $block $repeater_master $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   [$inst findITerm A] connect $net
   [$inst findITerm Y] connect $output
   foreach iterm $group {
