@@ -282,8 +282,8 @@ clock-report: $(TIMING_DEF) $(TIMING_SPEF) $(filter $(TIMING_LIB_DIR)/%,$(TIMING
 # same RTL (run before-1).
 CLOCK_POWER_REPORT ?= $(POWER_OUT)/clock_power.rpt
 CLOCK_POWER_BEFORE_MW ?= 7.781
-CLOCK_WEST_LEAD_SS ?= 25
-CLOCK_WEST_LEAD_FF ?= 15
+CLOCK_WEST_LEAD_SS ?= 0
+CLOCK_WEST_LEAD_FF ?= 0
 HOLD_REPORT ?= $(dir $(HOLD_DEF))hold_buffers.rpt
 
 clock-targets:

@@ -9,13 +9,7 @@ proc microns {value} {
   return [expr {$value / double($::dbu)}]
 }
 
-proc master {name} {
-  set cell [[ord::get_db] findMaster $name]
-  if {$cell eq "NULL"} {
-    error "no cell $name in the libraries"
-  }
-  return $cell
-}
+source flow/clock_balance.tcl
 
 # BANK COLUMNS
 # The pins of a column's two banks of one row face each other across its channel, so each
@@ -72,6 +66,20 @@ proc column_of {x} {
   return $best
 }
 
+# RESET SYNCHRONIZERS
+# The placer puts the clk reset synchronizer beside its pin in column 4's north channel, where
+# its leaf arrives about 35 ps late by wire. It is moved to the band's upper edge below its pin,
+# onto a band group's net.
+set reset_pin [[$block findBTerm $::env(RESET_SYNC_PORT)] getBBox]
+set reset_x [expr {([$reset_pin xMin] + [$reset_pin xMax]) / 2}]
+set row 2
+foreach cell [get_cells $::env(RESET_SYNC_CELLS)] {
+  set inst [sta::sta_to_db_inst $cell]
+  $inst setLocation $reset_x [expr {($band_top - $row * 270) / 270 * 270}]
+  $inst setPlacementStatus PLACED
+  incr row
+}
+
 # CLOCK NET AS SYNTHESIZED
 # Before the tree, the clk port drives every ungated register and every clock gate directly.
 set clock_net [[$block findBTerm clk] getNet]
@@ -124,14 +132,24 @@ proc drive {inst net} {
 set die_middle [expr {([$core xMin] + [$core xMax]) / 2}]
 set top_row [expr {[$core yMax] - 2 * 270}]
 
-# Root at the top of the channel nearest the clk pin; the trunk runs down that channel and
-# ends at its foot, a buffer in the middle of the band at the middle of the die.
+# Root at the top of the channel nearest the clk pin; the trunk runs down that channel, with
+# its repeaters, and ends at its foot, a buffer in the middle of the band at the middle of the
+# die. The root also feeds the north bank line, so a repeater keeps the trunk off its load.
 set clock_pin_x [expr {([[[$block findBTerm clk] getBBox] xMin] + [[[$block findBTerm clk] getBBox] xMax]) / 2}]
 set root_channel [lindex $channels [column_of $clock_pin_x]]
 set root [tree_cell clk_root $::env(CLOCK_ROOT_BUFFER) $root_channel $top_row]
 [$root findITerm A] connect $clock_net
+set trunk_net [[$root findITerm Y] getNet]
+set trunk_cells {}
+for {set step 1} {$step <= $::env(CLOCK_TRUNK_REPEATERS)} {incr step} {
+  set y [expr {($top_row + ($band_middle - $top_row) * $step / ($::env(CLOCK_TRUNK_REPEATERS) + 1)) / 270 * 270}]
+  set inst [tree_cell clk_trunk_$step $::env(CLOCK_ROOT_BUFFER) $root_channel $y]
+  drive $inst $trunk_net
+  set trunk_net [[$inst findITerm Y] getNet]
+  lappend trunk_cells $inst
+}
 set foot [tree_cell clk_trunk_0 $::env(CLOCK_SPINE_BUFFER) $die_middle $band_middle]
-drive $foot [[$root findITerm Y] getNet]
+drive $foot $trunk_net
 
 # Spine: from the foot to the halves and quarters of the column span, then one buffer under
 # each column, which drives two taps in the middles of the band's upper and lower halves.
@@ -144,10 +162,21 @@ set halves {}
 foreach side {0 1} {
   lappend halves [expr {([lindex $quarters [expr {2 * $side}]] + [lindex $quarters [expr {2 * $side + 1}]]) / 2}]
 }
+# The south bank lines branch at the foot. The registers' side gets further buffers beside the
+# foot before the halves, so that the banks lead by the cells that they skip; on the kit's
+# extraction the lines' wire takes most of the lead that the spine levels give.
+set spine_0 {}
+set spine_net [[$foot findITerm Y] getNet]
+for {set level 1} {$level <= $::env(CLOCK_FOOT_LEVELS)} {incr level} {
+  set inst [tree_cell clk_spine_0_$level $::env(CLOCK_SPINE_BUFFER) $die_middle [expr {$band_middle + $level * 2 * 270}]]
+  drive $inst $spine_net
+  set spine_net [[$inst findITerm Y] getNet]
+  lappend spine_0 $inst
+}
 set spine_1 {}
 foreach side {0 1} {
   set inst [tree_cell clk_spine_1_$side $::env(CLOCK_SPINE_BUFFER) [lindex $halves $side] $band_middle]
-  drive $inst [[$foot findITerm Y] getNet]
+  drive $inst $spine_net
   lappend spine_1 $inst
 }
 set spine_2 {}
@@ -171,32 +200,60 @@ for {set column 0} {$column < $columns} {incr column} {
     drive $tap [[$inst findITerm Y] getNet]
     dict set taps $column $half $tap
   }
+  foreach region {north south} y [list $band_top [expr {$band_bottom - 270}]] {
+    set tap [tree_cell clk_tap_${column}_$region $::env(CLOCK_TAP_BUFFER) [lindex $channels $column] $y]
+    drive $tap [[$inst findITerm Y] getNet]
+    dict set taps $column $region $tap
+  }
 }
 
-# Bank lines: the root also drives a bank line buffer beside the foot, which drives the
-# halves of the column span as on the spine, and these one line buffer in the band under
-# each channel. That buffer drives the channel's two bank gates, one at each end of the
-# channel beside the clock pins that it serves. The banks skip the
-# spine, tap and leaf levels of the registers, which gives their lead.
-set bank_row [expr {$band_middle + 4 * 270}]
-set bank_0 [tree_cell clk_bank_0 $::env(CLOCK_BANK_BUFFER) $die_middle $bank_row]
-drive $bank_0 [[$root findITerm Y] getNet]
-set bank_1 {}
+# NORTH BANKS
+# The north bank clock pins lie along the top edge beside the root, so their gates at the top
+# of each channel are fed from the root along that edge, over the north bank row, by a line
+# buffer for each half of the columns. The gate of each column stays at the south end; its
+# copy at the north end drives the north pins.
+set north_0 [tree_cell clk_north_0 $::env(CLOCK_BANK_BUFFER) $root_channel [expr {$top_row - 2 * 270}]]
+drive $north_0 [[$root findITerm Y] getNet]
+set north_1 {}
 foreach side {0 1} {
-  set inst [tree_cell clk_bank_1_$side $::env(CLOCK_BANK_BUFFER) [lindex $halves $side] $bank_row]
-  drive $inst [[$bank_0 findITerm Y] getNet]
-  lappend bank_1 $inst
-}
-set bank_2 {}
-for {set column 0} {$column < $columns} {incr column} {
-  set inst [tree_cell clk_bank_2_$column $::env(CLOCK_BANK_BUFFER) [lindex $channels $column] $bank_row]
-  drive $inst [[[lindex $bank_1 [expr {$column / 4}]] findITerm Y] getNet]
-  lappend bank_2 $inst
+  set column [lindex $::env(NORTH_LINE_COLUMNS) $side]
+  set inst [tree_cell clk_north_1_$side $::env(CLOCK_BANK_BUFFER) [lindex $channels $column] $top_row]
+  drive $inst [[$north_0 findITerm Y] getNet]
+  lappend north_1 $inst
 }
 
-# Each bank gate gets a copy at the north end of its channel and stands itself at the south
-# end, and drives the two clock pins there, 14 um apart.
+# SOUTH BANKS
+# The trunk's foot drives a line buffer in each half of the band, which drives one at the foot
+# of each channel. From there a repeated line runs down the channel to the gate at its south end.
+set bank_row [expr {$band_middle - 4 * 270}]
+set south_1 {}
+foreach side {0 1} {
+  set inst [tree_cell clk_south_1_$side $::env(CLOCK_BANK_BUFFER) [lindex $halves $side] $bank_row]
+  drive $inst [[$foot findITerm Y] getNet]
+  lappend south_1 $inst
+}
+set south_lines {}
+set south_gate_y [expr {[$core yMin] + 270}]
+for {set column 0} {$column < $columns} {incr column} {
+  set y [expr {$band_bottom + 270}]
+  set inst [tree_cell clk_south_2_$column $::env(CLOCK_BANK_BUFFER) [lindex $channels $column] $y]
+  drive $inst [[[lindex $south_1 [expr {$column / 4}]] findITerm Y] getNet]
+  lappend south_lines $inst
+  set net [[$inst findITerm Y] getNet]
+  set bank_repeaters $::env(CLOCK_BANK_REPEATERS)
+  for {set step 1} {$step <= $bank_repeaters} {incr step} {
+    set y_step [expr {($y + ($south_gate_y - $y) * $step / ($bank_repeaters + 1)) / 270 * 270}]
+    set inst [tree_cell clk_south_line_${column}_$step $::env(CLOCK_BANK_BUFFER) [lindex $channels $column] $y_step]
+    drive $inst $net
+    set net [[$inst findITerm Y] getNet]
+    lappend south_lines $inst
+  }
+  dict set south_ends $column $net
+}
+
+# BANK GATES
 set bank_gate_nets {}
+set north_gates {}
 foreach gate $sram_gates {
   set gclk_net [[$gate findITerm GCLK] getNet]
   set north {}
@@ -224,12 +281,15 @@ foreach gate $sram_gates {
     $load connect $net
   }
   set x [expr {[lindex $channels $column] - [[$gate getMaster] getWidth] / 2}]
-  foreach inst [list $gate $clone] y [list [expr {[$core yMin] + 270}] [expr {[$core yMax] - 2 * 270}]] {
-    [$inst findITerm CLK] connect [[[lindex $bank_2 $column] findITerm Y] getNet]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-  }
+  [$gate findITerm CLK] connect [dict get $south_ends $column]
+  $gate setLocation $x $south_gate_y
+  $gate setPlacementStatus PLACED
+  set side [expr {$column / 4}]
+  [$clone findITerm CLK] connect [[[lindex $north_1 $side] findITerm Y] getNet]
+  $clone setLocation $x [expr {$top_row - 4 * 270}]
+  $clone setPlacementStatus PLACED
   lappend bank_gate_nets $gclk_net $net
+  lappend north_gates $clone
 }
 
 # CHANNEL LINES
@@ -256,8 +316,7 @@ proc in_band {region} {
 }
 
 proc tap_of {column region} {
-  set half [expr {$region in {north upper} ? "upper" : "lower"}]
-  return [dict get $::taps $column $half]
+  return [dict get $::taps $column $region]
 }
 
 # A channel's line is laid when its first group is placed, towards that group's registers.
@@ -453,7 +512,10 @@ foreach place [lsort [dict keys $by_place]] {
 # TAP FANOUT
 # A column whose tap would drive more gates and distribution buffers than the limit gets
 # further tap buffers of the same level beside it, fed from the same column buffer.
-set tap_cells [dict values [concat {*}[dict values $taps]]]
+set tap_cells {}
+dict for {column places} $taps {
+  lappend tap_cells {*}[dict values $places]
+}
 foreach tap $tap_cells {
   set loads [lmap iterm [[[$tap findITerm Y] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
   set count [expr {([llength $loads] + $::env(CLOCK_TAP_FANOUT) - 1) / $::env(CLOCK_TAP_FANOUT)}]
@@ -472,27 +534,37 @@ foreach tap $tap_cells {
 # LEGAL SITES
 # The fixed cells are legalized once, with the rest, before the leaves are built.
 detailed_placement
-set fixed [concat $root $foot $spine_1 $spine_2 $spine_3 $tap_cells $bank_0 $bank_1 $bank_2 $channel_cells]
+set fixed [concat $root $trunk_cells $foot $spine_0 $spine_1 $spine_2 $spine_3 $tap_cells $north_0 $north_1 $south_1 $south_lines $channel_cells]
 foreach inst $fixed {
   $inst setPlacementStatus FIRM
 }
 global_connect
 
 # TRUNK AND SPINE WIRES
-# Double width and spacing on the nets that the script builds above the taps, triple width on
-# the trunk and bank lines, whose wires set the banks' lead. The router writes these nets as
-# tapers at the default width, so the rules change nothing in the routed layout.
-create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
-create_ndr -name clock_line -width {M4:M7 *3} -spacing {M4:M7 *2}
-set lines [concat $root $bank_0 $bank_1 $bank_2]
+# On M4 to M7 the kit allows only the widths of each layer's width table: 0.024 and 0.12 um
+# upward on M4 and M5, 0.032 and 0.16 um upward on M6 and M7. The router writes a rule of any
+# other width, such as twice the least, as tapers at the least width and without the rule's
+# spacing. The lines named in CLOCK_WIDE_LINES therefore take the narrowest wide width with the
+# spacing that wide metal needs; the other nets above the leaves take double spacing. The kit's
+# extraction rules hold one width a layer, so sign-off's extraction reads a wide line with the
+# resistance of the least width (3.4 times the flow's on the bank lines): the lines stay at
+# the least width, where both agree, unless other rules are used.
+create_ndr -name clock_line -width {M4:M5 0.12 M6:M7 0.16} -spacing {M4:M7 0.072}
+create_ndr -name clock_spaced -spacing {M4:M7 *2}
+set line_groups [dict create trunk [concat $root $trunk_cells $foot] spine [concat $spine_0 $spine_1 $spine_2 $spine_3] \
+  north [concat $north_0 $north_1] south [concat $south_1 $south_lines] channel $channel_cells]
+set lines {}
+foreach group $::env(CLOCK_WIDE_LINES) {
+  lappend lines {*}[dict get $line_groups $group]
+}
 foreach inst $fixed {
-  set rule [expr {$inst in $lines ? "clock_line" : "clock_trunk"}]
+  set rule [expr {$inst in $lines ? "clock_line" : "clock_spaced"}]
   assign_ndr -ndr $rule -net [[[$inst findITerm Y] getNet] getName]
 }
 foreach net $bank_gate_nets {
-  assign_ndr -ndr clock_trunk -net [$net getName]
+  assign_ndr -ndr clock_spaced -net [$net getName]
 }
-assign_ndr -ndr clock_trunk -net [$clock_net getName]
+assign_ndr -ndr clock_spaced -net [$clock_net getName]
 
 # LEAVES
 # The tree builder builds only below the gates, their copies and the distribution buffers.
@@ -513,7 +585,7 @@ proc levels_below {net} {
       continue
     }
     set inst [$iterm getInst]
-    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
       set deepest [expr {max($deepest, 1 + [levels_below [[$inst findITerm Y] getNet]])}]
     }
   }
@@ -539,116 +611,40 @@ foreach net $register_nets {
 puts "leaf levels below the gates: up to $deepest; level buffers added: $padded"
 
 # BALANCE
-# Each net below a tap reaches its registers in its own time. The nets aim at the mean over
-# all registers: one that is early by more than the tolerance gets a cell one size weaker,
-# one that is late a cell one size stronger, and the tree is timed again. The cell is the
-# lowest level buffer that can still change, since it drives the leaf level's real load,
-# else the gate or distribution buffer. The west input registers aim at their planned lead.
-set buffer_steps $::env(CLOCK_BALANCE_BUFFERS)
-set gate_steps $::env(CLOCK_BALANCE_GATES)
-proc next_size {cell steps direction} {
-  set index [lsearch -exact $steps $cell]
-  set next [expr {$index + $direction}]
-  if {$index < 0 || $next < 0 || $next >= [llength $steps]} {
-    return ""
-  }
-  return [lindex $steps $next]
-}
-
-proc mean_arrival {net} {
-  set total 0
-  set count 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-      lassign [mean_arrival [[$inst findITerm Y] getNet]] sum number
-      set total [expr {$total + $sum}]
-      incr count $number
-    } else {
-      set total [expr {$total + [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]}]
-      incr count
-    }
-  }
-  return [list $total $count]
-}
-
-proc top_cell {net} {
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  return $driver
-}
-
-proc level_chain {net} {
-  set chain {}
-  while {1} {
-    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
-    if {[llength $loads] != 1 || ![string match "clk_level*" [[lindex $loads 0] getName]]} {
-      return $chain
-    }
-    lappend chain [lindex $loads 0]
-    set net [[[lindex $loads 0] findITerm Y] getNet]
-  }
-}
-
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
-for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
+lassign [balance_nets $register_nets $::env(CLOCK_BALANCE_ROUNDS) 1] mean changed
+
+# BANK DELAY
+# A bank path that leads the registers by more than the planned lead at SS gets delay cells
+# after its gate, where they switch only while the bank is enabled. The first drives the two
+# clock pins; each further one goes between the gate and the cells already there, since the
+# insertion puts the new cell on the driver's side of the net.
+set pin_driver_added [dict create]
+for {set round 1} {$round <= $::env(BANK_DELAY_ROUNDS)} {incr round} {
   estimate_parasitics -placement
-  set arrivals [dict create]
-  set total 0
-  set count 0
-  foreach net $register_nets {
+  set added 0
+  foreach gate [concat $north_gates $sram_gates] {
+    set net [[$gate findITerm GCLK] getNet]
     lassign [mean_arrival $net] sum number
-    dict set arrivals [$net getName] [expr {$sum / $number}]
-    set total [expr {$total + $sum}]
-    incr count $number
-  }
-  set mean [expr {$total / $count}]
-  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-  set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
-  set changed 0
-  foreach net $register_nets {
-    set aim $mean
-    if {[string match $::env(WEST_INPUT_GATE) [[top_cell $net] getName]]} {
-      set aim [expr {$mean - $::env(WEST_INPUT_LEAD)}]
-    }
-    set offset [expr {[dict get $arrivals [$net getName]] - $aim}]
-    if {abs($offset) <= $::env(CLOCK_BALANCE_TOLERANCE)} {
+    set lead [expr {$mean - $sum / $number}]
+    if {$lead <= $::env(BANK_LEAD) + $::env(BANK_LEAD_TOLERANCE)} {
       continue
     }
-    set direction [expr {$offset < 0 ? -1 : 1}]
-    set step ""
-    foreach cell [lreverse [level_chain $net]] {
-      set step [next_size [[$cell getMaster] getName] $buffer_steps $direction]
-      if {$step ne ""} {
-        break
-      }
-    }
-    if {$step eq ""} {
-      set cell [top_cell $net]
-      set steps [expr {[string match "ICG*" [[$cell getMaster] getName]] ? $gate_steps : $buffer_steps}]
-      set step [next_size [[$cell getMaster] getName] $steps $direction]
-    }
-    if {$step ne ""} {
-      $cell swapMaster [master $step]
-      incr changed
-    }
+    set cell [expr {[dict exists $pin_driver_added $gate] ? $::env(BANK_DELAY_CELL) : $::env(BANK_PIN_DRIVER)}]
+    insert_buffer -buffer_cell $cell -net [$net getName] -buffer_name clk_bank_delay -net_name clk_bank_delay_net
+    dict set pin_driver_added $gate 1
+    [top_cell $net] setLocation {*}[$gate getLocation]
+    incr added
   }
-  puts [format "balance round %d: nets from %.1f to %.1f ps at SS, mean %.1f ps, %d cells resized" $round \
-    $earliest $latest $mean $changed]
-  if {$changed == 0} {
+  puts [format "bank delay round %d: %d cells added" $round $added]
+  if {$added == 0} {
     break
   }
 }
-set order [lsort -real -stride 2 -index 1 $arrivals]
-puts "earliest nets: [lrange $order 0 5]"
-puts "latest nets: [lrange $order end-5 end]"
+foreach gate [concat $north_gates $sram_gates] {
+  lassign [mean_arrival [[$gate findITerm GCLK] getNet]] sum number
+  puts [format "bank lead at SS, %s: %.1f ps" [$gate getName] [expr {$mean - $sum / $number}]]
+}
 
 # SCAN ORDER
 source flow/scan_order.tcl

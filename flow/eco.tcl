@@ -52,6 +52,16 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+
+# CLOCK BALANCE
+# The tree stage balances on the placement estimate; on the extracted wires the nets below the
+# taps are balanced again by size. Resized cells may move to legal sites.
+source flow/clock_balance.tcl
+lassign [balance_nets [register_nets] $::env(ECO_BALANCE_ROUNDS) 0] mean resized
+foreach inst $resized {
+  $inst setPlacementStatus PLACED
+}
+
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 # Sign-off reads the hold of two endpoint classes below the flow's: the bank inputs, whose

@@ -93,29 +93,43 @@ DETAIL_PLACE_VARS = PLACE_SETUP_MARGIN REPEATER_SPACING WEST_INPUT_CELLS EAST_OU
 export CLOCK_WIRE_LAYER = M5
 export CLOCK_BUFFERS = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
 export CLOCK_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
-export CLOCK_SPINE_BUFFER = BUFx16f_ASAP7_75t_L
-export CLOCK_TAP_BUFFER = BUFx8_ASAP7_75t_L
+export CLOCK_SPINE_BUFFER = BUFx12f_ASAP7_75t_L
+export CLOCK_TAP_BUFFER = BUFx6f_ASAP7_75t_L
 export CLOCK_LEAF_ROOT_BUFFER = BUFx8_ASAP7_75t_L
 # Distribution and level buffers drive one to a few of the builder's cells nearby, so they
 # are small: the clock network's power goes mostly into cells below the gates.
 export CLOCK_DIST_BUFFER = BUFx6f_ASAP7_75t_L
-export CLOCK_LEVEL_BUFFER = BUFx3_ASAP7_75t_L
+export CLOCK_LEVEL_BUFFER = BUFx2_ASAP7_75t_L
 export CLOCK_LEAF_LEVELS = 3
 export CLOCK_BANK_BUFFER = BUFx16f_ASAP7_75t_L
 export CLOCK_BANK_GATE = ICGx8DC_ASAP7_75t_L
 export CLOCK_TAP_FANOUT = 12
-export CLOCK_GROUP_MIN = 32
+export CLOCK_GROUP_MIN = 48
 export CLOCK_GROUP_MAX = 1024
 export CLOCK_CHANNEL_REPEATERS = 1
+export CLOCK_BANK_REPEATERS = 1
+export CLOCK_FOOT_LEVELS = 2
+export CLOCK_TRUNK_REPEATERS = 1
+export CLOCK_WIDE_LINES =
+export NORTH_LINE_COLUMNS = 2 5
+# Bank paths aim at a lead over the mean register arrival at SS that keeps the bank input hold
+# at FF and the read capture hold at SS (doc/physical.rst, bank window).
+export BANK_LEAD = 125
+export BANK_LEAD_TOLERANCE = 10
+export BANK_PIN_DRIVER = BUFx6f_ASAP7_75t_L
+export BANK_DELAY_CELL = HB2xp67_ASAP7_75t_L
+export BANK_DELAY_ROUNDS = 8
+export RESET_SYNC_PORT = rst_n
+export RESET_SYNC_CELLS = u_regs.u_rst_n_sync.*
 # Balancing steps, weakest first, and the tolerance of each net below a tap against the mean.
-export CLOCK_BALANCE_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+export CLOCK_BALANCE_BUFFERS = HB4xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
   BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export CLOCK_BALANCE_GATES = ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx5_ASAP7_75t_L \
   ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L
 export CLOCK_BALANCE_TOLERANCE = 6
 export CLOCK_BALANCE_ROUNDS = 12
 export WEST_INPUT_GATE = u_west.u_input_gate.u_cell
-export WEST_INPUT_LEAD = 25
+export WEST_INPUT_LEAD = 0
 # Gate and copy sizes by the registers that they serve: up to 64, 256, and more.
 export CLOCK_GATE_SIZES = 64 ICGx1_ASAP7_75t_L 256 ICGx2_ASAP7_75t_L 100000 ICGx3_ASAP7_75t_L
 export CLOCK_TREE_ARGS ?=
@@ -127,7 +141,8 @@ export CTS_SETUP_MARGIN = 0
 # repair to 7 ps).
 export HOLD_MARGIN = 8
 CLOCK_TREE_VARS = FAST_LIBS TYPICAL_LIBS PORT_BUFFER CLOCK_WIRE_LAYER CLOCK_BUFFERS CLOCK_ROOT_BUFFER CLOCK_SPINE_BUFFER \
-  CLOCK_TAP_BUFFER CLOCK_LEAF_ROOT_BUFFER CLOCK_DIST_BUFFER CLOCK_LEVEL_BUFFER CLOCK_LEAF_LEVELS CLOCK_BANK_BUFFER CLOCK_BANK_GATE CLOCK_TAP_FANOUT CLOCK_GROUP_MIN CLOCK_GROUP_MAX CLOCK_CHANNEL_REPEATERS CLOCK_BALANCE_BUFFERS \
+  CLOCK_TAP_BUFFER CLOCK_LEAF_ROOT_BUFFER CLOCK_DIST_BUFFER CLOCK_LEVEL_BUFFER CLOCK_LEAF_LEVELS CLOCK_BANK_BUFFER CLOCK_BANK_GATE CLOCK_TAP_FANOUT CLOCK_GROUP_MIN CLOCK_GROUP_MAX CLOCK_CHANNEL_REPEATERS CLOCK_BANK_REPEATERS CLOCK_FOOT_LEVELS CLOCK_TRUNK_REPEATERS CLOCK_WIDE_LINES NORTH_LINE_COLUMNS \
+  BANK_LEAD BANK_LEAD_TOLERANCE BANK_PIN_DRIVER BANK_DELAY_CELL BANK_DELAY_ROUNDS RESET_SYNC_PORT RESET_SYNC_CELLS CLOCK_BALANCE_BUFFERS \
   CLOCK_BALANCE_GATES CLOCK_BALANCE_TOLERANCE CLOCK_BALANCE_ROUNDS WEST_INPUT_GATE WEST_INPUT_LEAD CLOCK_GATE_SIZES CLOCK_TREE_ARGS SRAM_CLOCK_PIN CTS_SETUP_MARGIN HOLD_MARGIN HOLD_REPAIR_ARGS SCAN_CHAINS
 ROUTE_FILES = flow/scenes.tcl flow/summary.tcl scripts/clock_report.tcl
 SCAN_ORDER_FILES = flow/scan_common.tcl flow/scan_order.tcl
@@ -144,16 +159,18 @@ GLOBAL_ROUTE_VARS = FAST_LIBS TYPICAL_LIBS ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_LOW
 export ROUTE_GUIDES = $(JTF_BUILD)/global_route/jtf.guide
 export EXTRACTION_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 export ECO_SETUP_MARGIN = 20
+export ECO_BALANCE_ROUNDS = 6
 DETAIL_ROUTE_VARS = FAST_LIBS TYPICAL_LIBS ROUTE_GUIDES EXTRACTION_RULES
-# Sign-off's extraction reads the bank clock lines slower than the flow's: on the layout of
-# run tree-15 a bank input's hold slack at FF was +8.4 ps in the flow and -1.8 ps at sign-off.
-# A register behind an input port read up to 6.5 ps below the flow at FF once the ECO stage
-# picked the ports' reference register on extracted wires (run tree-17a, scan_in[7]).
-# Hold repair in the ECO stages counts those gaps at the bank clock pins and at the clock pins
-# of the registers behind input ports.
-export BANK_HOLD_GAP = 11
-export PORT_HOLD_GAP = 8
-ECO_VARS = FAST_LIBS TYPICAL_LIBS EXTRACTION_RULES ECO_SETUP_MARGIN HOLD_MARGIN HOLD_REPAIR_ARGS PORT_BUFFER \
+# Sign-off reads hold at two endpoint classes below the flow: the bank inputs, whose clock
+# comes down long lines, and the registers behind input ports, whose budget counts from the
+# mean arrival that each extraction gives. Timed with the same constraints on the flow's
+# extraction and on sign-off's (trial e3 of run tree-3), bank input hold read up to 3.6 ps
+# and scan input hold 4.7 ps lower on sign-off's. Hold repair in the ECO stages counts those
+# gaps at the bank clock pins and at the clock pins of the registers behind input ports.
+export BANK_HOLD_GAP = 4
+export PORT_HOLD_GAP = 5
+ECO_VARS = FAST_LIBS TYPICAL_LIBS EXTRACTION_RULES ECO_SETUP_MARGIN ECO_BALANCE_ROUNDS CLOCK_BALANCE_BUFFERS \
+  CLOCK_BALANCE_GATES CLOCK_BALANCE_TOLERANCE WEST_INPUT_GATE WEST_INPUT_LEAD HOLD_MARGIN HOLD_REPAIR_ARGS PORT_BUFFER \
   BANK_HOLD_GAP PORT_HOLD_GAP SRAM_CLOCK_PIN
 
 # FINAL
@@ -190,11 +207,11 @@ $(eval $(call flow_stage,power_grid,$(JTF_BUILD)/taps/jtf.odb,$(JTF_BUILD)/taps/
 $(eval $(call flow_stage,global_place,$(JTF_BUILD)/power_grid/jtf.odb,$(JTF_BUILD)/power_grid/jtf.def,$(GLOBAL_PLACE_VARS)))
 $(eval $(call flow_stage,scan_stitch,$(JTF_BUILD)/global_place/jtf.odb,$(JTF_BUILD)/global_place/jtf.def flow/scan_common.tcl,$(SCAN_STITCH_VARS)))
 $(eval $(call flow_stage,detail_place,$(JTF_BUILD)/scan_stitch/jtf.odb,$(JTF_BUILD)/scan_stitch/jtf.def flow/bus_repeaters.tcl,$(DETAIL_PLACE_VARS)))
-$(eval $(call flow_stage,clock_tree,$(JTF_BUILD)/detail_place/jtf.odb,$(JTF_BUILD)/detail_place/jtf.def $(ROUTE_FILES) $(SCAN_ORDER_FILES) flow/port_buffers.tcl,$(CLOCK_TREE_VARS)))
+$(eval $(call flow_stage,clock_tree,$(JTF_BUILD)/detail_place/jtf.odb,$(JTF_BUILD)/detail_place/jtf.def $(ROUTE_FILES) $(SCAN_ORDER_FILES) flow/port_buffers.tcl flow/clock_balance.tcl,$(CLOCK_TREE_VARS)))
 $(eval $(call flow_stage,global_route,$(JTF_BUILD)/clock_tree/jtf.odb,$(JTF_BUILD)/clock_tree/jtf.def $(ROUTE_FILES),$(GLOBAL_ROUTE_VARS)))
 $(eval $(call flow_stage,detail_route,$(JTF_BUILD)/global_route/jtf.odb,$(JTF_BUILD)/global_route/jtf.def $(ROUTE_GUIDES) $(ROUTE_FILES),$(DETAIL_ROUTE_VARS)))
-$(eval $(call flow_stage,eco,$(JTF_BUILD)/detail_route/jtf.odb,$(JTF_BUILD)/detail_route/jtf.def $(JTF_BUILD)/detail_route/jtf.spef $(ROUTE_FILES) flow/port_buffers.tcl,$(ECO_VARS)))
-$(eval $(call flow_stage,eco_second,$(JTF_BUILD)/eco/jtf.odb,$(JTF_BUILD)/eco/jtf.def $(JTF_BUILD)/eco/jtf.spef flow/eco.tcl $(ROUTE_FILES) flow/port_buffers.tcl,$(ECO_VARS)))
+$(eval $(call flow_stage,eco,$(JTF_BUILD)/detail_route/jtf.odb,$(JTF_BUILD)/detail_route/jtf.def $(JTF_BUILD)/detail_route/jtf.spef $(ROUTE_FILES) flow/port_buffers.tcl flow/clock_balance.tcl,$(ECO_VARS)))
+$(eval $(call flow_stage,eco_second,$(JTF_BUILD)/eco/jtf.odb,$(JTF_BUILD)/eco/jtf.def $(JTF_BUILD)/eco/jtf.spef flow/eco.tcl $(ROUTE_FILES) flow/port_buffers.tcl flow/clock_balance.tcl,$(ECO_VARS)))
 $(eval $(call flow_stage,final,$(JTF_BUILD)/eco_second/jtf.odb,$(JTF_BUILD)/eco_second/jtf.def flow/stream_gds.py,$(FINAL_VARS)))
 
 PLACED_DEF = $(JTF_BUILD)/detail_place/jtf.def
