@@ -1,5 +1,6 @@
 source flow/load.tcl
 source flow/scenes.tcl
+source flow/clock_rc.tcl
 
 source flow/port_buffers.tcl
 

@@ -91,6 +91,7 @@ DETAIL_PLACE_VARS = PLACE_SETUP_MARGIN REPEATER_SPACING WEST_INPUT_CELLS EAST_OU
 
 # CLOCK TREE
 export CLOCK_WIRE_LAYER = M5
+export CLOCK_LAYER_RC = M4 0.018277 0.15534 M5 0.01737 0.14071 M6 0.010676 0.14444 M7 0.011278 0.12056
 export CLOCK_BUFFERS = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
 export CLOCK_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 export CLOCK_SPINE_BUFFER = BUFx12f_ASAP7_75t_L
@@ -140,7 +141,7 @@ export CTS_SETUP_MARGIN = 0
 # register-to-register paths, up to 2.8 ps at FF (run tree-17a: +4.2 ps at sign-off after
 # repair to 7 ps).
 export HOLD_MARGIN = 8
-CLOCK_TREE_VARS = FAST_LIBS TYPICAL_LIBS PORT_BUFFER CLOCK_WIRE_LAYER CLOCK_BUFFERS CLOCK_ROOT_BUFFER CLOCK_SPINE_BUFFER \
+CLOCK_TREE_VARS = FAST_LIBS TYPICAL_LIBS PORT_BUFFER CLOCK_WIRE_LAYER CLOCK_LAYER_RC CLOCK_BUFFERS CLOCK_ROOT_BUFFER CLOCK_SPINE_BUFFER \
   CLOCK_TAP_BUFFER CLOCK_LEAF_ROOT_BUFFER CLOCK_DIST_BUFFER CLOCK_LEVEL_BUFFER CLOCK_LEAF_LEVELS CLOCK_BANK_BUFFER CLOCK_BANK_GATE CLOCK_TAP_FANOUT CLOCK_GROUP_MIN CLOCK_GROUP_MAX CLOCK_CHANNEL_REPEATERS CLOCK_BANK_REPEATERS CLOCK_FOOT_LEVELS CLOCK_TRUNK_REPEATERS CLOCK_WIDE_LINES NORTH_LINE_COLUMNS \
   BANK_LEAD BANK_LEAD_TOLERANCE BANK_PIN_DRIVER BANK_DELAY_CELL BANK_DELAY_ROUNDS RESET_SYNC_PORT RESET_SYNC_CELLS CLOCK_BALANCE_BUFFERS \
   CLOCK_BALANCE_GATES CLOCK_BALANCE_TOLERANCE CLOCK_BALANCE_ROUNDS WEST_INPUT_GATE WEST_INPUT_LEAD CLOCK_GATE_SIZES CLOCK_TREE_ARGS SRAM_CLOCK_PIN CTS_SETUP_MARGIN HOLD_MARGIN HOLD_REPAIR_ARGS SCAN_CHAINS
@@ -153,7 +154,7 @@ export ROUTE_ADJUSTMENT_LOWEST = 0.5
 # Setup repair at global route keeps 15 ps in hand: 20 ps cost 0.1 mW of upsized cells for
 # setup that sign-off did not need, 10 ps left setup at +15.5 ps at sign-off (runs tree-19, 19b).
 export ROUTE_SETUP_MARGIN = 15
-GLOBAL_ROUTE_VARS = FAST_LIBS TYPICAL_LIBS ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_LOWEST ROUTE_SETUP_MARGIN ROUTE_SETUP_REPAIR_ARGS HOLD_MARGIN HOLD_REPAIR_ARGS
+GLOBAL_ROUTE_VARS = FAST_LIBS TYPICAL_LIBS CLOCK_LAYER_RC ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_LOWEST ROUTE_SETUP_MARGIN ROUTE_SETUP_REPAIR_ARGS HOLD_MARGIN HOLD_REPAIR_ARGS
 
 # DETAILED ROUTE AND ECO
 export ROUTE_GUIDES = $(JTF_BUILD)/global_route/jtf.guide
@@ -207,8 +208,8 @@ $(eval $(call flow_stage,power_grid,$(JTF_BUILD)/taps/jtf.odb,$(JTF_BUILD)/taps/
 $(eval $(call flow_stage,global_place,$(JTF_BUILD)/power_grid/jtf.odb,$(JTF_BUILD)/power_grid/jtf.def,$(GLOBAL_PLACE_VARS)))
 $(eval $(call flow_stage,scan_stitch,$(JTF_BUILD)/global_place/jtf.odb,$(JTF_BUILD)/global_place/jtf.def flow/scan_common.tcl,$(SCAN_STITCH_VARS)))
 $(eval $(call flow_stage,detail_place,$(JTF_BUILD)/scan_stitch/jtf.odb,$(JTF_BUILD)/scan_stitch/jtf.def flow/bus_repeaters.tcl,$(DETAIL_PLACE_VARS)))
-$(eval $(call flow_stage,clock_tree,$(JTF_BUILD)/detail_place/jtf.odb,$(JTF_BUILD)/detail_place/jtf.def $(ROUTE_FILES) $(SCAN_ORDER_FILES) flow/port_buffers.tcl flow/clock_balance.tcl,$(CLOCK_TREE_VARS)))
-$(eval $(call flow_stage,global_route,$(JTF_BUILD)/clock_tree/jtf.odb,$(JTF_BUILD)/clock_tree/jtf.def $(ROUTE_FILES),$(GLOBAL_ROUTE_VARS)))
+$(eval $(call flow_stage,clock_tree,$(JTF_BUILD)/detail_place/jtf.odb,$(JTF_BUILD)/detail_place/jtf.def $(ROUTE_FILES) $(SCAN_ORDER_FILES) flow/port_buffers.tcl flow/clock_balance.tcl flow/clock_rc.tcl,$(CLOCK_TREE_VARS)))
+$(eval $(call flow_stage,global_route,$(JTF_BUILD)/clock_tree/jtf.odb,$(JTF_BUILD)/clock_tree/jtf.def $(ROUTE_FILES) flow/clock_rc.tcl,$(GLOBAL_ROUTE_VARS)))
 $(eval $(call flow_stage,detail_route,$(JTF_BUILD)/global_route/jtf.odb,$(JTF_BUILD)/global_route/jtf.def $(ROUTE_GUIDES) $(ROUTE_FILES),$(DETAIL_ROUTE_VARS)))
 $(eval $(call flow_stage,eco,$(JTF_BUILD)/detail_route/jtf.odb,$(JTF_BUILD)/detail_route/jtf.def $(JTF_BUILD)/detail_route/jtf.spef $(ROUTE_FILES) flow/port_buffers.tcl flow/clock_balance.tcl,$(ECO_VARS)))
 $(eval $(call flow_stage,eco_second,$(JTF_BUILD)/eco/jtf.odb,$(JTF_BUILD)/eco/jtf.def $(JTF_BUILD)/eco/jtf.spef flow/eco.tcl $(ROUTE_FILES) flow/port_buffers.tcl flow/clock_balance.tcl,$(ECO_VARS)))

@@ -1,6 +1,7 @@
 set ::clock_tree_built 1
 source flow/load.tcl
 source flow/scenes.tcl
+source flow/clock_rc.tcl
 
 # LAYERS
 # Signals use M2 to M7 and the tree M4 to M7, as load.tcl sets. M2 loses more of its
