@@ -60,6 +60,19 @@ proc balance_cells {net} {
   lappend groups [list $cell]
   return $groups
 }
+# A buffer that drives registers keeps to the tree builder's own buffers, since a weaker one
+# breaks the clock pin slew limit (60.03 ps at TT against 60 ps behind a BUFx2, run tree-3).
+proc drives_registers {cells} {
+  foreach cell $cells {
+    foreach iterm [[[$cell findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal] && ![regexp {^(BUF|HB|INV|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 proc net_arrivals {nets} {
   set arrivals [dict create]
   set total 0
@@ -108,8 +121,10 @@ proc balance_nets {nets rounds estimate} {
         set size [lindex $sizes 0]
         set steps [expr {[string match "ICG*" $size] ? $gate_steps : $buffer_steps}]
         set slow_allowed [expr {[llength $group] == 1 && ![string match "clk_dist*" [[lindex $group 0] getName]]}]
+        set leaf [expr {![string match "ICG*" $size] && [drives_registers $group]}]
         foreach step $steps {
-          if {$step eq $size || $size ni $steps || ([string match "HB*" $step] && !$slow_allowed)} {
+          if {$step eq $size || $size ni $steps || ([string match "HB*" $step] && !$slow_allowed) ||
+              ($leaf && $step ni $::env(CLOCK_BUFFERS))} {
             continue
           }
           foreach cell $group {
