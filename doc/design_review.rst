@@ -9,8 +9,10 @@ was reviewed again in the same way, which gave V1 to V7. The plan of release
 1.1, the saturation count made as an ECO, was reviewed against the released
 design's documents, which gave E1 to E4, and the clock network of release 2.0
 against the physical notes, the clock script and the floorplan, which gave C1
-to C5. The plan was changed for every finding, and the last column names the
-test or run that covers it.
+to C5. The second round of that clock network was reviewed against the first
+round's records and the bank's views, which gave D1 to D7. The plan was
+changed for every finding, and the last column names the test or run that
+covers it.
 
 .. list-table::
    :header-rows: 1
@@ -196,3 +198,38 @@ test or run that covers it.
      - minor
      - The root stands at the top of column 4's channel, the nearest to the pin; the trunk runs down that channel and along the band to the foot in the middle of the die.
      - clock report (the tree's cells by name); the clock picture doc/jtf_clock.png
+   * - D1
+     - Port group offsets made by cells shrink from SS to FF and those made by wire do not: the west inputs' planned lead (25 ps at SS) read 15.7 ps at FF, and the ``clk`` reset synchronizers stood 35 ps late by wire in a north channel.
+     - serious
+     - The west lead is planned per corner. On the second round's tree the west input group stands within 5 ps of the mean at both corners with no planned lead, and its hold is met by repair, so the plan is 0 ps at SS and FF, which also keeps the group inside the skew target. The reset synchronizer is moved to the band's upper edge below its pin. The balance runs on the placement estimate and again on each ECO round's extraction.
+     - ``make clock-targets`` (every port group at SS and FF against its planned offset) and ``make ports``; runs/tree-3.rst
+   * - D2
+     - The tree buffer and clock power targets had no budget.
+     - serious
+     - A budget by component and a buffer count by level, each with its lever, were written in the physical notes before the first layout of the round.
+     - ``make clock-power`` and ``make clock-targets`` on every trial (runs/tree-3.rst); the budget was missed, as the record shows
+   * - D3
+     - Feeding a channel group from the column buffer leaves its registers below no tap.
+     - serious
+     - Each column buffer drives a tap at the band's edge for each channel (``clk_tap_C_north``, ``clk_tap_C_south``), the first cell of the channel line.
+     - ``make clock-targets``: one count below every tap, no register off a tap
+   * - D4
+     - A north bank path of cells near the root can lead less at SS than planned while its registers carry wire.
+     - minor
+     - Each bank's lead is planned against bank input hold and read capture hold at SS, TT and FF (physical notes, bank window). The north paths get delay cells after their gates to a planned lead at SS; the aim was lowered from 145 to 125 ps after a trial read capture hold miss of 0.24 ps at sign-off.
+     - Clock report's lead by column at SS and FF; sign-off's ``slack`` at SS, TT and FF; ``make hold-buffers``
+   * - D5
+     - The 159.7 um stretch is a slew buffer net made by wire repair, so repeaters placed before wire repair do not prevent it.
+     - minor
+     - After the placement stage's repair, every bus net's load beyond 150 um from its driver gets a placed repeater halfway, fixed and kept from later repair.
+     - ``make check-floorplan`` with no pending row (run bus-2)
+   * - D6
+     - A fallback of spacing by blockage leaves single-width resistance, on which the lines were not derived.
+     - minor
+     - The router keeps a rule at a width of the layer's width table (run ndr-1), but the kit's extraction rules hold one width a layer, so sign-off reads a wide line at the least width's resistance. The lines stay at the least width with double spacing, and repeaters and foot levels were derived again for that width.
+     - runs ndr-1 and tree-3; sign-off's ``slack`` and ``clocks``
+   * - D7
+     - The first round's bullets still fed the bank gates from the trunk's foot and kept the fallback of a buffer beyond the bank clock pin.
+     - minor
+     - The physical notes describe the second round's structure alone.
+     - Physical notes, clock structure

@@ -11,14 +11,14 @@ and two asynchronous clocks.
 
 The ports and registers are specified in the interface specification, and the
 floorplan and pin order in the physical design notes. The views described here
-are those of release 2.0's layout (run signoff-7) unless a run is named.
+are those of release 2.0's layout (run signoff-9) unless a run is named.
 
 Release 2.0 keeps release 1.0's pins, pin order, outline, supplies and feed
 points, and release 1.1's register map (``SATURATED`` at 0x07C, version 2 in
 ``ID``), so a chip that has placed release 1.0 or 1.1 takes release 2.0 without
 a change to its floorplan or constraints. Its ``clk`` tree is new and shorter:
 the four instances are balanced against the insertion delay below (Clock
-insertion delay), which is about 200 ps less than release 1.1's at SS.
+insertion delay), which is about 160 ps less than release 1.1's at SS.
 
 Views
 -----
@@ -75,32 +75,31 @@ The GDS holds each bank as an empty cell, because the kit has no layout of
 takes the bank from its LEF pins, as the block's own sign-off does.
 
 Corners and timing of the views, from the hand-off sessions on release 2.0's
-layout (commit d81ecde), against the whole sign-off run signoff-7 on the same
-layout:
+layout (``make handoff`` from a clean checkout of commit f83307e), against the
+whole sign-off run signoff-9 of the same checkout:
 
 ====== ============== ============= ============= ============= =============
 corner conditions     setup slack,  hold slack,   setup slack,  hold slack,
                       hand-off      hand-off      sign-off      sign-off
 ====== ============== ============= ============= ============= =============
-SS     0.63 V, 100 C  +23.7 ps      +5.5 ps       +29.2 ps      +16.0 ps
-TT     0.70 V, 25 C   +138.6 ps     +6.7 ps       not judged    +12.8 ps
-FF     0.77 V, 0 C    +182.7 ps     +5.2 ps       not judged    +6.9 ps
+SS     0.63 V, 100 C  +20.5 ps      +20.7 ps      +27.2 ps      +16.5 ps
+TT     0.70 V, 25 C   +136.5 ps     +13.7 ps      not judged    +10.9 ps
+FF     0.77 V, 0 C    +187.9 ps     +8.0 ps       not judged    +5.6 ps
 ====== ============== ============= ============= ============= =============
 
 The hand-off sessions time the block on the router's extraction, which is
 also the hand-off SPEF, with the functional SDC less its driving cells, read
 once the wires are extracted so that the port budgets count from the register
-that sign-off picks. Their worst hold is on paths from input ports (``scan_in``
-into the first register of a chain, ``tie_data`` into the west input
-registers): without a driving cell the port switches with a zero slew, so
-these paths are faster there than under the project SDC. The hand-off session
-log gives the worst hold apart for paths that registers and banks launch and
-for paths from input ports; the former are +21.6, +13.0 and +8.2 ps at SS, TT
-and FF. The port hold times in the models come from these zero-slew edges, so
-they are the stricter side for a chip that drives the ports through cells.
-Before the session read its SDC after extraction, its paths from registers to
-the east outputs read about -6 ps at FF (on run signoff-6's layout). Release 1.0's views (run route-6)
-are described in the records of runs handoff-1 and release-2.
+that sign-off picks. The hold figures above are those of paths that registers
+and banks launch. Paths from input ports (``scan_in`` into the first register
+of a chain, ``tie_data`` into the west input registers) read -9.5, -2.8 and
+-1.6 ps at SS, TT and FF there: without a driving cell the port switches with
+a zero slew, so these paths are faster than under the project SDC, and the
+six stand-alone SDCs, which keep the driving cells, read at least +8.0 ps.
+The port hold times in the models come from these zero-slew edges, so they
+are the stricter side for a chip that drives the ports through cells.
+Release 1.0's views (run route-6) are described in the records of runs
+handoff-1 and release-2.
 
 Constraints
 ~~~~~~~~~~~
@@ -217,20 +216,22 @@ Clock insertion delay
 
 The four instances are balanced on the mean ``clk`` arrival at each block's
 registers, from the ``clk`` pin, which sign-off gives at each corner (run
-signoff-7):
+signoff-9):
 
 ====== =================== ===================== ======================
 corner release 2.0          release 1.1 (eco-1)   bank clock pins, 2.0
 ====== =================== ===================== ======================
-SS     403.1 ps             605.4 ps              351 to 365 ps
-TT     310.6 ps             452.4 ps              not reported
-FF     258.8 ps             365.9 ps              207 to 217 ps
+SS     443.9 ps             605.4 ps              329 to 365 ps
+TT     330.8 ps             452.4 ps              not reported
+FF     267.7 ps             365.9 ps              159 to 211 ps
 ====== =================== ===================== ======================
 
 The bank clock pins' figures are the flow's own report on its extraction;
-sign-off reads the bank path about 50 ps slower at FF. ``pclk``'s mean
-arrival is 189.5 ps at SS. A chip that balanced four instances of release
-1.1 must move their ``clk`` taps by the difference, about 200 ps at SS.
+with the clock lines at the least width, sign-off's extraction read them
+about 4 ps later at FF on a trial of the same structure (run tree-3, trial
+e3). ``pclk``'s mean arrival is 183.1 ps at SS. A chip that balanced four
+instances of release 1.1 must move their ``clk`` taps by the difference,
+about 160 ps at SS.
 
 Resets
 ------
@@ -400,9 +401,9 @@ The drop inside the block and the drop of the chip's bumps, package and grid
 add up, so the 3% is split between the levels. The block was analysed from
 its feed points on the M9 straps:
 
-* Run signoff-7 (release 2.0's layout) read 0.69% (4.9 mV) at 232.6 mW, of which
+* Run signoff-9 (release 2.0's layout) read 0.54% (3.8 mV) at 231.9 mW, of which
   188 mW are the banks; release 1.0's layout read 0.64% at 237.9 mW.
-* Scaled to the 260 mW budget, that is about 0.8%.
+* Scaled to the 260 mW budget, that is about 0.6%.
 
 We therefore keep 1% (7 mV) of each rail for the block and leave 2% (14 mV)
 for the chip, from the supply to the block's feed points. The chip must hold
@@ -419,16 +420,16 @@ These figures are therefore estimates:
 * the block's power and its IR drop, and the share that follows from them.
 
 The hand-off SPEF comes from the router's extraction, and the sign-off
-command extracts its own. On release 2.0's layouts the two read the bank
-inputs' hold about 11 ps apart at FF and the input ports' up to 6.5 ps apart
-(runs/tree-1.rst, runs/tree-2.rst), and on
+command extracts its own. On release 2.0's second-round layout the two read
+the bank inputs' hold up to 3.6 ps apart at FF and the input ports' up to
+4.7 ps apart (run tree-3, trial e3), and on
 route-3 the slow model read about 11 ps less hold at the west and ready inputs
 than flat timing on the sign-off parasitics (run handoff-1).
 
 The views were built from release 2.0's layout, whose whole sign-off run
-(signoff-7) ended in SIGNOFF FAIL on two goals of release 2.0 (skew and total
-power), with every timing, layout and function check passing; the open items
-stand in signoff/pending. The Liberty models were compared with the block's
-own flat timing at SS (``make handoff-compare``: the port group figures within
-0.9 ps, the output arcs 25 to 29 ps apart, which is the missing derate), not
+(signoff-9) ended in SIGNOFF PASS; the project's own clock targets that it
+misses stand in signoff/pending. The Liberty models were compared with the
+block's own flat timing at SS (``make handoff-compare``: the port group
+figures within 0.9 ps, the output arcs 27 to 31 ps apart, which is the
+missing derate), not
 with a chip level, because no chip level exists in this repository.

@@ -199,32 +199,48 @@ Levels
 level                place                                                   cells
 ==================== ======================================================= ===========
 root                 top of column 4's channel, the channel nearest the      1
-                     ``clk`` pin (x 227.3 um); there is no row under the pin
-trunk and foot       down column 4's channel on M7 to the band, then west on 1
-                     M6 to the middle of the die (x 219.24 um), about 240
-                     um; the foot buffer stands there in the middle of the
-                     band
-spine halves         x 110.70 and 327.78 um, 108.5 um from the foot           2
-spine quarters       x 56.43, 164.97, 273.51 and 382.05 um, 54.3 um further   4
-column buffers       under each channel's middle, 27.1 um further             8
-taps                 middles of the band's upper and lower halves of each    20
-                     column, 25 um from the column buffer; a tap that would
-                     drive more than 12 loads gets further taps beside it
-channel repeaters    one in the middle of each channel line, from the tap    16
-                     of the band's half on that side
-gates, copies and    beside their tap in the band; at the centroid of their  156 gates
+                     ``clk`` pin (x 246.4 um); there is no row under the pin
+trunk                down column 4's channel on M7 with one repeater         1
+                     halfway, then west on M6 to the foot in the middle of
+                     the band at the middle of the die (about 240 um)
+foot                 the trunk's end; drives the registers' side and the     1
+                     south bank lines
+foot levels          two buffers beside the foot, on the registers' side     2
+                     only
+spine halves,        x 110.70 and 327.78 um, then 56.43, 164.97, 273.51 and   2, 4, 8
+quarters, columns    382.05 um, then under each channel's middle
+taps                 band: middles of the band's upper and lower halves, 25   16 and 16,
+                     um from the column buffer; channels: at the band's edge  and 5
+                     in each channel, the first cell of the channel line; a   beside
+                     tap with more than 12 loads gets further taps beside it  them
+channel repeaters    one in the middle of each channel line                  16
+gates, copies and    beside their tap in the band; at the centroid of their  142 gates
 distribution buffers registers in a channel                                   and copies,
                                                                               26 buffers
-leaf levels          built by the tree builder below each gate, copy and     1,462 and
-                     distribution buffer, then padded to one depth           128
+leaf levels          built by the tree builder below each gate, copy and     1,287 and
+                     distribution buffer, then padded to one depth           132
+north bank feed      a line buffer two rows below the root, then one on the  3
+                     top row in the channels of columns 2 and 5, over the
+                     north bank row on M6 and M7
+north bank gates     a copy of each column's bank gate at the top of its     8, and 37
+                     channel, then delay cells that bring the lead into the  delay cells
+                     bank window
+south bank lines     the foot drives a line buffer in each half of the band, 2, 8, 8
+                     which drives one at the foot of each channel; a
+                     repeater halfway down the channel drives the bank gate
+                     at its south end
 ==================== ======================================================= ===========
 
 Every tap is 190 um of spine from the foot (108.5 + 54.3 + 27.1), so the
-register side of the tree has the same wire length to every column. The
-spine and trunk nets carry a non-default rule of double width and spacing;
-the router keeps the default width on them (every segment is written as a
-taper in the DEF), so their delay is that of single-width M6 and M7. Figures
-in this section are those of run tree-16 unless stated.
+register side of the tree has the same wire length to every column. Every
+``clk`` register has 13 cells between the ``clk`` pin and its clock pin, 4 of
+them below its tap. The nets above the leaves carry double spacing at the
+least width. The router keeps a wider rule only at a width of the layer's
+width table (0.12 um on M4 and M5, 0.16 um on M6 and M7), and at that width
+the lines lead the banks by far more on the flow's extraction, but the kit's
+extraction rules hold one width a layer, so sign-off reads a wide line with
+the resistance of the least width (runs ndr-1 and tree-3). The lines stay at
+the least width, where the flow and sign-off agree.
 
 Register groups
 ~~~~~~~~~~~~~~~
@@ -242,11 +258,11 @@ or lower half, or the north or south channel.
   fails unless the copy's enable, test enable and clock come from the gate's
   through buffers and inverters alone), since its checker pairs no register
   behind a copy. The gate itself keeps its
-  largest group. The 81 gates of the RTL have 75 copies.
+  largest group. The 81 gates of the RTL have 61 copies.
 * The ungated registers of each group hang from a distribution buffer
   (``clk_dist_*``, ``BUFx6f``), which takes the place that a gate takes for
   gated ones.
-* A band group of fewer than 32 registers joins the other half's group of
+* A band group of fewer than 48 registers joins the other half's group of
   the same gate and column, and a group of more than 1,024 registers is
   halved across its longer side.
 * Gates and copies are sized by the registers that they serve (``ICGx1`` up
@@ -257,78 +273,62 @@ Equal depth and balance
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The builder gives each net the levels that its spread and fanout need (one
-to three). Each net then gets level buffers (``BUFx3``) after its gate until
+to three). Each net then gets level buffers (``BUFx2``) after its gate until
 every register has the same number of cells below its tap, the channel
-repeater counted: every ``clk`` register has 10 cells between the ``clk`` pin
-and its clock pin, 4 of them below its tap. The nets are then balanced by
-size: a net whose mean arrival at SS is more than 6 ps from the mean over all
-registers gets its lowest level buffer (else its gate or distribution
-buffer) one size weaker or stronger, and the tree is timed again, up to
-twelve rounds. The west input registers aim 25 ps ahead of the mean instead.
-Sizing moves a net by 5 to 15 ps, so the balance stops with the nets of small
-groups about 40 ps ahead of the mean and the channel groups about 50 ps
-behind it (363 to 461 ps at SS on the placement estimate).
+repeater counted. The nets are then balanced at SS: a net whose mean arrival
+is more than 6 ps from the mean over all registers tries every size of the
+balance lists on each of its level buffers, on the builder's buffers below
+them (all of one size) and on its gate or distribution buffer, and keeps the
+one change that brings it nearest; the tree is timed again and the next round
+starts. A weaker cell is not always slower, since a stronger one loads the
+cell above it more. Level buffers and single builder buffers may become delay
+cells (``HB1xp67`` to ``HB4xp67``). The west input registers aim 12 ps ahead
+of the mean. The clock tree stage balances on the placement estimate, and
+each ECO round balances again on the extracted wires before it repairs
+timing.
 
 Banks
 ~~~~~
 
-The bank clock pins are the farthest sinks from the band, at the far ends of
-the channels (215 um from the band's middle). The root drives, beside the
-foot, a bank buffer (``clk_bank_0``), whose halves (``clk_bank_1_*``) are
-placed as the spine's and drive one line buffer per channel in the band
-(``clk_bank_2_*``). Each line buffer drives the channel's bank gate, which
-stands at the south end of the channel beside the two south clock pins, and
-its copy at the north end. The bank path keeps ``BUFx16f`` buffers and
-``ICGx8DC`` gates, since the gate drives two clock pins of 25 fF each. The
-banks have 5 cells from the ``clk`` pin against the registers' 10, which
-gives their lead.
+The north bank clock pins lie along the top edge beside the root. Their
+gates (copies of each column's bank gate) stand at the top of each channel
+and are fed from the root along that edge, so the north banks take no trip
+through the band. A path of a few cells near the root leads the registers by
+far more than the bank window allows (over 200 ps at SS), so the clock tree
+stage adds delay cells after each north gate until its lead over the mean at
+SS is within 10 ps of 125 ps on the placement estimate (Bank window). The
+south bank gates stand at the south ends of the channels, at the far end of
+a line from the foot. The south path has four cells after the foot against
+the registers' ten, and about 450 um of wire against 215 um, so its lead comes
+from the foot levels, which only the registers pass.
 
-Derivation
-~~~~~~~~~~
+Port groups
+~~~~~~~~~~~
 
-Stage arrivals at FF on sign-off's extraction, read from sign-off's hold
-reports of runs tree-15 (bank path) and tree-16 (register path). Wire delay
-does not shrink at FF as cell delay does, and on ASAP7's single-width M6 and
-M7 (12 ohm/um) the 240 um trunk alone costs about 50 ps.
+Every port group's registers are planned at the mean ``clk`` arrival, at SS
+and at FF, and the port budgets count from that mean. The first round's lead
+of the west input registers (25 ps at SS) shrank to 16 ps at FF, since cells
+made it, and took most of the 35 ps skew target; without it the west inputs'
+hold at FF is met by repair. Measured on the layout of run signoff-9 (``make
+ports``, flow extraction):
 
-================================================ ===========
-point (FF, late)                                 arrival (ps)
-================================================ ===========
-root output                                      19 to 22
-foot output, after the trunk                     89
-spine halves, quarters, column buffer            123, 143, 159
-tap output                                       181
-gate, level buffer, two builder levels           191, 201, 219, 241
-bank buffer, halves, line buffer                 103, 142, 176
-bank gate at the channel's end, after 215 um     258
-bank clock pin                                   265
-================================================ ===========
+================== ========== ============== ============== =============== ===============
+group              planned    setup / hold   setup / hold   offset from     offset from
+                   offset     func SS (ps)   func FF (ps)   mean, SS (ps)   mean, FF (ps)
+================== ========== ============== ============== =============== ===============
+west inputs        0          132.1 / 39.3   256.1 / 16.3   -8.8            -6.7
+``tie_ready``      0          114.9 / 172.5  214.9 / 94.2   +2.4            0.0
+ftie outputs       0          147.3 / 102.1  265.7 / 50.8   -0.3            -0.8
+win outputs        0          124.2 / 122.7  256.0 / 63.8   +0.8            -0.2
+east ready inputs  0          30.8 / 29.8    183.1 / 8.4    -1.3            -2.0
+``scan_in``        0          127.3 / 30.8   276.0 / 13.5   +0.5            0.0
+``scan_out``       0          174.5 / 127.1  298.8 / 58.8   +1.7            +3.4
+resets (``clk``)   0          154.3 / --     423.1 / --     -2.1            -1.5
+================== ========== ============== ============== =============== ===============
 
-* Mean register arrival. The root, trunk and spine take about 180 ps at FF
-  to the taps and the gate and three leaf levels about 60 ps more. At SS the
-  flow's report gives a mean of 431 ps, inside the 480 ps target.
-* Bank lead. The bank path skips the spine's quarter, column and tap levels
-  and the gate and leaf levels of the registers, but has 430 um of wire from
-  the root to a bank pin against the registers' 240 + 190 um plus their
-  leaves. At SS the cells that it skips give it 60 to 120 ps of lead over the
-  bank input registers; at FF, where the cells are twice as fast and the
-  wires are not, the lead is 25 to 45 ps, short of the 65 ps planned. The hold
-  that the bank inputs need (50 ps in the bank's view plus 8 ps of
-  uncertainty, less the register's clock-to-output and inverter of about
-  30 ps) is not met by that lead, so the bank inputs get hold buffers.
-* Port groups. The port budgets count from the mean register arrival. The
-  west input registers aim 25 ps ahead of it at SS; every other port group's
-  nets aim at the mean within the balance's tolerance. On sign-off's OCV
-  derate the input registers' late arrival at FF stands about 27 ps after the
-  reference register's early one, so they need hold buffers.
-* Total power. The layout of release 1.1's scripts (run before-1) drew
-  234.22 mW, of which the clock network took 7.781 mW at TT. The goal in
-  ``signoff/jtf.toml`` is 234.22 - 7.781 / 4 = 232.27 mW. Run signoff-7 drew
-  232.59 mW. Against before-1, sign-off's per-instance power puts the tree
-  buffers with the nets that they drive 1.46 mW lower, the gates and copies 0.30 mW
-  higher, the flops 0.47 mW lower, and the logic with its repair buffers
-  0.02 mW higher; the last two move by some tenths between layouts with the
-  cells that setup repair sizes up (runs/tree-2.rst).
+The west input group misses its plan by 3.8 ps at SS and 1.7 ps at FF: its
+registers hang from several gates' nets, of which the balance brings each
+within 6 ps of the mean, and the group's own mean comes out early.
 
 Bank window
 ~~~~~~~~~~~
@@ -374,6 +374,14 @@ cells ahead of it), one a round, where they switch only while the bank is
 enabled. A south path has more wire than cells after the foot and comes out
 below the plan; it gets no cells, and its lead is what the topology gives.
 
+As built, the north paths aim at 125 ps at SS: at 145 ps a trial read 0.24 ps
+short of read capture hold at SS at sign-off (run tree-3, trial d1), since
+the registers came later on the routed layout than on the estimate. The
+banks' least lead over their own input registers came out at 106 to 122 ps at
+SS and 39.5 to 53.5 ps at FF by column in run signoff-9, short of the 65 ps
+target at FF; the bank input hold is met with no hold buffer, with the gap of
+4 ps that hold repair counts there.
+
 Long lines
 ~~~~~~~~~~
 
@@ -383,9 +391,13 @@ trunk. One repeater in its middle halves the wire term (0.19 r c L squared)
 and adds a buffer's delay (about 12 ps at FF and 22 ps at SS for ``BUFx16f``
 at that load), so repeating pays at FF above about 160 um and at SS above
 about 220 um. The 215 um south channel lines get one repeater. The trunk
-(240 um) gains a few ps at FF and nothing at SS, and stays unrepeated; the
-north lines (108 um from each line buffer) and the spine segments (at most
-108 um) stay unrepeated.
+(240 um) gains a few ps at FF and nothing at SS on its own, but the root also
+drives the north feed, and a repeater halfway down the trunk takes that load
+off it: the mean register arrival fell by 14 ps at SS (run tree-3, trials f1
+and f4). The north lines (108 um from each line buffer) and the spine
+segments (at most 108 um) stay unrepeated. The placement and global route
+estimates price these lines by the layer values of ``flow/clock_rc.tcl``,
+fitted to the flow's extraction (run estimate-1).
 
 Clock power and buffer budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -431,32 +443,36 @@ tree-17a, runs/tree-2.rst). Hold repair keeps the ECO stage's setup margin of
 20 ps; with its default of 0 it took the flow's setup from +31 to +16 ps.
 Two endpoint classes read lower at sign-off on the designed tree, and hold
 repair counts their gap as extra uncertainty at their clock pins: the bank
-inputs (11 ps; +8.4 ps in the flow against -1.8 ps at sign-off on tree-15)
-and the registers behind input ports (8 ps). The port budgets count from the
+inputs (4 ps) and the registers behind input ports (5 ps), measured on the
+second round's single-width lines with the same constraints on both
+extractions (up to 3.6 and 4.7 ps, run tree-3); on the first round's lines
+the gaps were 11 and 8 ps. The port budgets count from the
 register nearest the mean clock arrival, which the SDC picks when it is read;
 the ECO and global route stages read it again once their wires are known,
 since read at load without wires it picked another register than sign-off
 does, and scan-input hold read 7 to 13 ps lower at sign-off than in the flow
-(tree-17a). The placement and global routing estimates put
+(tree-17a). The first round's placement and global routing estimates put
 the bank clock pins up to 90 ps away from where the routed bank lines put
 them, so repair at those stages padded the bank inputs for nothing (4,660
-buffers in trial tree-5). The repair pads only the ends that miss the margin;
+buffers in trial tree-5); the estimates are now fitted (Long lines), but
+hold is still repaired on extracted wires only. The repair pads only the ends that miss the margin;
 by default it also padded ends that met it narrowly, which accounted for most
 of the 5,500 buffers of route-3's global route stage. ``make hold-buffers``
 counts the hold buffers of a layout by the endpoints that they serve
-(release 1.0's layouts, and release 2.0's in runs signoff-5 and signoff-7):
+(release 1.0's layouts, and release 2.0's in runs signoff-5, signoff-7 and
+signoff-9):
 
-=============================== ============ ============ ============ ============
-endpoints served                route-3      route-6      signoff-5    signoff-7
-=============================== ============ ============ ============ ============
-scan inputs                     8,270        84           73           41
-bank inputs                     2,125        0            1,279        1,484
-data inputs from ``tie_data``   853          426          269          281
-other data inputs               1,168        599          18           21
-output ports                    0            57           0            0
-mixed and logic                 300          6            3            0
-all hold buffers                12,716       1,172        1,642        1,827
-=============================== ============ ============ ============ ============
+=============================== ============ ============ ============ ============ ============
+endpoints served                route-3      route-6      signoff-5    signoff-7    signoff-9
+=============================== ============ ============ ============ ============ ============
+scan inputs                     8,270        84           73           41           26
+bank inputs                     2,125        0            1,279        1,484        0
+data inputs from ``tie_data``   853          426          269          281          374
+other data inputs               1,168        599          18           21           6
+output ports                    0            57           0            0            0
+mixed and logic                 300          6            3            0            0
+all hold buffers                12,716       1,172        1,642        1,827        406
+=============================== ============ ============ ============ ============ ============
 
 The causes, and what was done at each:
 
@@ -464,14 +480,14 @@ The causes, and what was done at each:
   of the tree that two neighbours do not share costs about as much as the
   flop's own delay. The chains are stitched again along the tree once it is
   built (Scan), so that most links join flops of one leaf net.
-* Bank inputs. The lead is too short at FF: 65 to 75 ps in route-6, made by
+* Bank inputs. The lead was too short at FF: 65 to 75 ps in route-6, made by
   latency offsets that delayed every other register; 25 to 45 ps on release
-  2.0's tree (Banks, Derivation), with the 11 ps gap of sign-off's extraction
-  counted in repair. The 8 ps margin of signoff-7 (6 ps in signoff-5) pads
-  them 2 ps further.
+  2.0's first tree, with an 11 ps gap of sign-off's extraction counted in
+  repair. The second round's foot levels give 39.5 to 53.5 ps, and with the
+  gap measured again at 4 ps no bank input needs a hold buffer (signoff-9).
 * ``tie_data``. The input registers' late arrival at FF, under the OCV derate,
   stands after the reference register's early one, so the input's hold from
-  the mean arrival needs padding; the 8 ps gap of sign-off's extraction is
+  the mean arrival needs padding; the gap of sign-off's extraction (5 ps) is
   counted in repair.
 * Other data inputs. Register pairs without logic between them on branches
   that part high in the tree, as the scan links were. Their count moved from

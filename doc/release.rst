@@ -142,23 +142,27 @@ the RTL, the bench and the reference model, and a new layout of the same
 outline and pins whose ``clk`` network is designed from the floorplan
 (doc/physical.rst, Clock structure).
 
-Release 2.0 is not signed off, and no release run was made, since
-``signoff --release`` needs an empty pending list. The whole sign-off run
-signoff-7, ``make signoff`` from a clean checkout of commit d81ecde, ended in
-SIGNOFF FAIL on ``goals`` alone: every timing, layout and function check
-passed (``slack``, ``clocks``, ``drc``, ``lvs``, ``equiv``, ``gatesim``,
-``mutants`` among them), and two of release 2.0's own goals did not: the
-``clk`` register skew (90.5 ps against 35 ps) and the total power (232.59 mW
-against 232.27 mW). The run also asked for the removal of the pending rows of
-hold at FF, which passes at +6.9 ps; the rows were removed after the run.
+Release 2.0 is signed off by sign-off but not released, since the release
+run, ``signoff --release``, needs an empty pending list and the project's own
+clock targets still miss some of theirs. The whole sign-off run signoff-9,
+``make signoff`` from a clean checkout of commit f83307e, ended in SIGNOFF
+PASS for ``jtf`` with 27 checks passed (``goals``, ``slack``, ``clocks``,
+``drc``, ``lvs``, ``equiv``, ``gatesim`` and ``mutants`` among them): clock
+skew 22.5 ps (at most 35), mean arrival 443.9 ps at SS (at most 480), port
+skew 10.0 ps, power 231.90 mW (at most 232.27), setup +27.2 ps, hold +16.5,
++10.9 and +5.6 ps at SS, TT and FF in both modes. An earlier run of commit
+eefda3f (signoff-8) also passed, with 231.57 mW and 25.0 ps of skew.
 
-The mean arrival (403 ps at SS against at most 480 ps), the cell count (10 to
-every register, 4 below every tap), the worst hold (+16.0, +12.8 and +6.9 ps
-at SS, TT and FF) and the worst setup (+29.2 ps) meet their targets. The tree
-buffers, bank lead, port group offsets, clock network power and hold buffers,
-which the project's own ``make clock-targets`` judges, are missed. Every miss
-stands in signoff/pending with its figure and cause, after the trees of
-runs/tree-1.rst and the layouts of runs/tree-2.rst; run signoff-6 (commit
-33567e4) met the power goal at 232.26 mW but failed sign-off's port register
-rule, which the scan order of d81ecde mends. The hand-off views of this
-layout are written by ``make handoff``.
+The second round (runs/tree-3.rst) feeds the north bank gates from the root
+along the top edge, the south bank gates by a repeated line from the trunk's
+foot, gives the channel groups taps of their own, and balances every group's
+cells by trial on the estimate and again on the extracted wires. Of the
+project's own steps, 17 passed in the same run. ``make clock-targets`` misses
+the tree buffers (1,557 against 1,400), the bank lead at FF (39.5 ps against
+65 ps, with no hold buffer ahead of a bank input), the west input group's
+offset (-8.8 ps at SS and -6.7 ps at FF against 0 +- 5 ps) and the clock
+network power (5.864 mW against 5.836 mW); each miss stands in
+signoff/pending with its best figure and cause. The hand-off views of the signoff-9 layout were written by ``make
+handoff`` from the same checkout, and ``make handoff-compare`` ran on them
+(every stand-alone SDC within 0.0000 ps of the project SDC's port slacks,
+the models' port groups within 0.92 ps of flat timing).

@@ -35,3 +35,6 @@ signoff-7,folded RTL of version 2 (64504 cells),whole sign-off from a clean chec
 bus-2,folded RTL of version 2 (64504 cells),final stage on 4 threads with placed bus repeaters (flow extraction),75990,13147,64.5,21.9,0.0,8.1,not read,0,runs/bus-2.rst
 ndr-1,folded RTL of version 2 (64504 cells),final (flow figures on build/jtf from the clock tree stage; signoff-7 placement; clock lines at the wide width of the layer tables),73194,12862,64.3,23.1,0.0,8.2,not read,0,runs/ndr-1.rst
 estimate-1,folded RTL of version 2 (64504 cells),detailed route from the tree stage with the fitted clock layer values (not kept),73399,12875,64.3,19.3,0.0,-16.2 (before hold repair),not read,not read,runs/estimate-1.rst
+tree-3,folded RTL of version 2 (64504 cells),final (flow figures of trial h3: second-round clock tree at the least width; other trials in the record),75303,12970,64.4,20.6,0.0,8.0,not read,0,runs/tree-3.rst
+signoff-8,folded RTL of version 2 (64504 cells),whole sign-off from a clean checkout of eefda3f (trial h2),74428,12911,64.3,26.8,0.0,7.0,not read,0,runs/signoff-9.rst
+signoff-9,folded RTL of version 2 (64504 cells),whole sign-off from a clean checkout of f83307e (trial h3),75303,12970,64.4,27.2,0.0,5.6,not read,0,runs/signoff-9.rst

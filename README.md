@@ -14,78 +14,80 @@ block with a 1.25 GHz main clock and an APB configuration port.
 
 Release 2.0 has release 1.1's function (the `SATURATED` count is now part of the RTL,
 the bench and the model) on a new layout of the same outline and pins, whose `clk` network
-is built by script from the floorplan: a root at the top of column 4's channel, a trunk to
-the middle of the band, an equal-length H-tree to two taps under each column, gate copies
-and distribution buffers for every group of registers, the tree builder only below those,
-and bank lines that skip the register levels (doc/physical.rst, Clock structure). Figures
-of run signoff-7, `make signoff` from a clean checkout of commit d81ecde
-(runs/signoff-7.rst); the "before" column is release 1.1's scripts on the same RTL (run
-before-1). Figures that depend on the SRAM's typical-only timing view or on the 5 mW per
-bank estimate are estimates.
+is built by script from the floorplan: a root at the top of column 4's channel, a repeated
+trunk to the middle of the band, two buffers beside its foot, an equal-length H-tree to the
+taps under each column and at the foot of each channel, gate copies and distribution buffers
+for every group of registers, the tree builder only below those, and a balance that sizes
+each group's cells on the estimate and again on the extracted wires. The north bank gates
+are fed from the root along the top edge, with delay cells after them; the south bank gates
+take a repeated line from the trunk's foot (doc/physical.rst, Clock structure). Figures of
+run signoff-9, `make signoff` from a clean checkout of commit f83307e (runs/signoff-9.rst);
+the "before" column is release 1.1's scripts on the same RTL (run before-1), the first
+round's column run signoff-7. Figures that depend on the SRAM's typical-only timing view or
+on the 5 mW per bank estimate are estimates.
 
-| target | release 2.0 bound | before-1 | release 2.0 (signoff-7) | met |
-|---|---|---|---|---|
-| mean `clk` register arrival, SS | at most 480 ps | 583 ps | 403 ps | yes |
-| cells between the `clk` pin and a register | at most 16, the same below each tap | 19 to 25 | 10 for every register, 4 below its tap | yes |
-| `clk` tree buffers | at most 1,400 | 1,827 | 1,661 | no |
-| `clk` register skew, SS | at most 35 ps | 41.7 ps | 90.5 ps | no |
-| bank lead over the registers driving the bank inputs, FF | at least 65 ps, no hold buffer ahead of a bank input | 56.7 ps, 0 | 28.7 ps, 1,484 | no |
-| each port group against the clock's mean, SS and FF | within 5 ps (west inputs at -25 ps) | 10 group offsets off | 11 group offsets off; port skew 38.7 ps (sign-off's bound 40 ps) | no |
-| clock network power, TT, workload | at most 5.836 mW (-25%) | 7.781 mW | 6.636 mW (-14.7%) | no |
-| `power_mw` | at most 232.27 mW | 234.22 mW | 232.59 mW | no |
-| worst hold SS / TT / FF, both modes | at least +5 ps each | +7.1 / +6.8 / +4.6 ps | +16.0 / +12.8 / +6.9 ps | yes |
-| hold buffers | at most 1,172 | 776 | 1,827 | no |
-| worst setup, SS | at least +17.0 ps | -1.95 ps | +29.2 ps | yes |
+| target | release 2.0 bound | before-1 | signoff-7 | release 2.0 (signoff-9) | met |
+|---|---|---|---|---|---|
+| mean `clk` register arrival, SS | at most 480 ps | 583 ps | 403 ps | 443.9 ps (flow's report 474.7 ps) | yes |
+| cells between the `clk` pin and a register | at most 16, the same below each tap | 19 to 25 | 10, 4 below the tap | 13 for every register, 4 below its tap | yes |
+| `clk` tree buffers | at most 1,400 | 1,827 | 1,661 | 1,557 | no |
+| `clk` register skew, SS | at most 35 ps | 41.7 ps | 90.5 ps | 22.5 ps | yes |
+| bank lead over the registers driving the bank inputs, FF | at least 65 ps, no hold buffer ahead of a bank input | 56.7 ps, 0 | 28.7 ps, 1,484 | 39.5 ps, 0 | no (lead); yes (no hold buffer) |
+| each port group against the clock's mean, SS and FF | within 5 ps | 10 group offsets off | 11 offsets off | west inputs -8.8 ps at SS, -6.7 ps at FF; every other group within 3.4 ps; port skew 10.0 ps (sign-off's bound 40 ps) | no |
+| clock network power, TT, workload | at most 5.836 mW (-25%) | 7.781 mW | 6.636 mW | 5.864 mW (-24.6%) | no |
+| `power_mw` | at most 232.27 mW | 234.22 mW | 232.59 mW | 231.90 mW | yes |
+| worst hold SS / TT / FF, both modes | at least +5 ps each | +7.1 / +6.8 / +4.6 ps | +16.0 / +12.8 / +6.9 ps | +16.5 / +10.9 / +5.6 ps | yes |
+| hold buffers | at most 1,172 | 776 | 1,827 | 406 | yes |
+| worst setup, SS | at least +17.0 ps | -1.95 ps | +29.2 ps | +27.2 ps | yes |
+| bus plan | every rule | met | 20 hops to 159.7 um | every rule met | yes |
 
 ![clock network](doc/jtf_clock.png)
 
 The `clk` wires of release 2.0 (`make clock-picture`): the trunk from the root at the top of
-column 4's channel, the spine along the band, the bank lines and channel lines up and down
-each channel, and the leaf nets below the gates in the band.
+column 4's channel, the spine along the band, the north feed along the top edge, the south
+bank lines and the channel lines, and the leaf nets below the gates.
 
 ## Targets and results
 
-The specification's targets, on the release 2.0 layout (run signoff-7) unless stated.
+The specification's targets, on the release 2.0 layout (run signoff-9) unless stated.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| main clock `clk`, setup at SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | 0.8 ns, slack >= 0 | +29.2 ps (estimate on bank paths) | signoff-7 |
-| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +16.0 ps at SS, +12.8 ps at TT, +6.9 ps at FF | signoff-7 |
-| APB clock `pclk`, asynchronous | 10 ns | met in both modes | signoff-7 |
-| scan shift, both clocks | 10 ns | setup +208 ps, hold +6.9 ps; chains shifted by `make scan-check` | signoff-7 |
-| west input delay | 360 ps | met, port skew 38.7 ps | signoff-7, `make ports` |
-| east output delay | 400 ps | met | signoff-7, `make ports` |
-| APB input and output delay | 40% of 10 ns | met | signoff-7 |
-| latency, bank read to east port, equal across lanes | at most 22 cycles | 21, 20, 19, 18 by slot in both lanes, on RTL and on the routed netlist | `make latency` in signoff-7 |
+| main clock `clk`, setup at SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | 0.8 ns, slack >= 0 | +27.2 ps (estimate on bank paths) | signoff-9 |
+| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +16.5 ps at SS, +10.9 ps at TT, +5.6 ps at FF | signoff-9 |
+| APB clock `pclk`, asynchronous | 10 ns | met in both modes | signoff-9 |
+| scan shift, both clocks | 10 ns | setup +152 ps, hold +5.6 ps; chains shifted by `make scan-check` | signoff-9 |
+| west input delay | 360 ps | met, port skew 10.0 ps | signoff-9, `make ports` |
+| east output delay | 400 ps | met | signoff-9, `make ports` |
+| APB input and output delay | 40% of 10 ns | met | signoff-9 |
+| latency, bank read to east port, equal across lanes | at most 22 cycles | 21, 20, 19, 18 by slot in both lanes, on RTL and on the routed netlist | `make latency` in signoff-9 |
 | filter rate | at least 1,980 per 1,000 cycles | 1,997 | bench workload run |
-| outline, square at 63% starting utilization | fixed at RTL freeze | die 438.48 um (192,265 um2), core 434.16 um, 63.1% at start, 64.5% routed | signoff-7 goals |
+| outline, square at 63% starting utilization | fixed at RTL freeze | die 438.48 um (192,265 um2), core 434.16 um, 63.1% at start, 64.4% routed | signoff-9 goals |
 | pin edges | record west, outputs east, APB, clocks, resets and scan north | as specified, unchanged since release 1.0 | `make check-floorplan` |
-| bus plan | stations, regions, repeaters every 150 um | every rule met but one: 20 of 2,016 write-bus hops to the banks stretch to 159.7 um between repeaters (open) | `make check-floorplan`, `make bus-lengths` |
-| signal layers | M1 to M7; power M8, M9 | M2 to M7 signals, M8 and M9 power mesh | signoff-7 routing |
-| SLVT share | at most 35% of cells | 5.7% | `make vt-share` in signoff-7 |
-| static IR drop | within 3% per rail, 5 mW per bank | 0.69% (4.9 mV) at 232.6 mW (estimate) | signoff-7 |
-| DRC and LVS | no error class beyond a stock block's | pass | signoff-7 |
-| full scan and clock gating | throughout | every flop on a chain, 81 clock gates and 75 copies | `make scan-check`, clock report |
+| bus plan | stations, regions, repeaters every 150 um | every rule met; five placed repeaters split the write-bus hops that wire repair left over 150 um (run bus-2) | `make check-floorplan`, `make bus-lengths` |
+| signal layers | M1 to M7; power M8, M9 | M2 to M7 signals, M8 and M9 power mesh | signoff-9 routing |
+| SLVT share | at most 35% of cells | 6.8% | `make vt-share` in signoff-9 |
+| static IR drop | within 3% per rail, 5 mW per bank | 0.54% (3.8 mV) at 231.9 mW (estimate) | signoff-9 |
+| DRC and LVS | no error class beyond a stock block's | pass | signoff-9 |
+| full scan and clock gating | throughout | every flop on a chain, 81 clock gates and 61 copies | `make scan-check`, clock report |
 
 ## Status
 
-Release 2.0 is not signed off: the targets missed after three or more well-founded
-attempts stand in signoff/pending with their best figures and causes. Run signoff-7 (`make signoff` from a clean checkout of d81ecde) ended in
-SIGNOFF FAIL on `goals` alone (26 checks passed, `slack`, `clocks`, `drc`, `lvs`,
-`equiv`, `gatesim` and `mutants` among them): the `clk` register skew (90.5 ps against 35 ps)
-and the total power (232.59 mW against 232.27 mW) miss their release 2.0 goals, and the
-run, made before the list was updated, also asked for the removal of the two rows of hold at
-FF, which now passes (+6.9 ps). Hold, setup, mean arrival and cell count meet their targets;
-the skew, bank lead, tree buffer, port group, clock power and hold buffer targets were
-missed by every tree tried (runs/tree-1.rst), and the total power by every layout since
-(runs/tree-2.rst: 232.26 mW on run signoff-6's layout, whose chains began in a north channel
-group and failed sign-off's port register rule at 44.5 ps). The bus plan's repeater spacing
-on 20 write-bus hops (since the folded RTL's first placement) stays open after three
-attempts. No release run was made, since `signoff --release` needs an empty pending list.
+Release 2.0 is signed off by sign-off but not released. Run signoff-9 (`make signoff` from a
+clean checkout of f83307e) ended in SIGNOFF PASS for `jtf` (27 checks passed, `goals`,
+`slack`, `clocks`, `drc`, `lvs`, `equiv`, `gatesim` and `mutants` among them): skew
+22.5 ps, power 231.90 mW, hold +5.6 ps at FF, setup +27.2 ps. Of the project's own steps in
+the same run, 17 passed and `make clock-targets` failed: it missed the tree buffers (1,557
+against 1,400), the bank lead (39.5 ps against 65 ps at FF), the west input group's offset
+(-8.8 and -6.7 ps against 0 +- 5 ps) and the clock network power (5.864 mW against
+5.836 mW), which stand in
+signoff/pending with their best figures and causes after the attempts of runs/tree-1.rst,
+runs/tree-2.rst and runs/tree-3.rst. No release run was made, since `signoff --release`
+needs an empty pending list. The bus plan and every target of release 1.0 are met.
 
-CI (`make ci`) on a clean clone of commit d81ecde with an empty HOME passed all 17 steps in
-1,457 s (24 minutes), the equivalence of the routed netlist with its gate copies folded and
-the clock gate monitor among them.
+CI (`make ci`) on a clean clone of commit f83307e with an empty HOME passed all 17 steps in
+1,678 s (28 minutes). Later commits change documents, records, pictures and the pending
+list only.
 
 Releases 1.0 (commit faa8957) and 1.1 (commit d115fa6) are signed off and are rebuilt from
 their own commits (doc/release.rst); a release's `signoff lock` compares with the lock that
@@ -104,18 +106,18 @@ Known weaknesses:
 * The locked design list names version 1's bench runs, so sign-off's bench and gate-level
   checks do not run the `saturation` run; it is listed as an extra run for coverage and
   mutants, and `make saturation` runs it on the RTL and the routed netlist.
-* The flow's extraction reads the bank hold about 11 ps and the input port hold up to
-  6.5 ps above sign-off's, and register paths up to 2.8 ps; hold repair adds those gaps as
-  margin and uncertainty, measured on a few layouts only (runs/tree-1.rst, runs/tree-2.rst).
-* Layout results scatter with small changes: layouts that differed only in the scan order
-  drew 232.26 to 232.63 mW and 1,723 to 2,031 hold buffers (runs/tree-2.rst).
-* Sign-off's port register rule passes at 38.7 ps against its 40 ps bound: the last register
-  of a chain stands beside its `scan_out` pin in a north channel group, whose clock comes
-  late. Run signoff-6's layout failed the rule at 44.5 ps on a chain's first register.
-* The flow's placement and global routing estimates of the long clock lines are off by up
-  to 90 ps, so hold is repaired on extracted wires only, in two ECO rounds.
-* The router writes the clock trunk's non-default rule as tapers at the default width, so
-  the trunk and bank lines are single-width wires.
+* Hold at FF is +5.6 ps against the 5 ps goal. Hold repair counts the gaps between the
+  flow's extraction and sign-off's, measured on one layout only (bank inputs 3.6 ps, input
+  port registers 4.7 ps; runs/tree-3.rst).
+* The clock lines stay at the least width with double spacing. The router keeps a wider
+  rule at a width of the layer's table (run ndr-1), but the kit's extraction rules hold one
+  width a layer, so sign-off reads a wide line with the least width's resistance.
+* Layout results scatter with small changes: trials h1 and h2, which differ only in the
+  estimate's layer values, gave 20.1 and 27.7 ps of skew and 1,659 and 1,557 tree buffers
+  in the flow (runs/tree-3.rst).
+* The mean register arrival in the flow's clock report stands at 474.7 ps against the
+  480 ps target (sign-off's figure 443.9 ps); the two foot levels that give the south banks
+  their lead take about 60 ps of it.
 * The hand-off Liberty models' clock-to-output arcs carry no OCV derate; the integration
   notes say how to apply it.
 * The equivalence proof of `make equiv` leaves registers free and holds `scan_en` at 0;
