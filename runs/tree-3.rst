@@ -40,6 +40,10 @@ Structure as built
   spine halves, so that the south bank lines, which branch at the foot, lead
   by the cells that they skip. The trunk has one repeater.
 
+The bank window, the line repetition and the clock power and buffer budgets
+were written in the physical notes (commit cbade52) while trial a1 ran: its
+tree stage had finished, and its routed figures were read after the commit.
+
 Trials
 ------
 
@@ -221,6 +225,9 @@ bus plan                                     20 hops over      every rule met   
                                              150 um
 ============================================ ================= =================== ======
 
-Not done: a release run (the pending list is not empty). The placement
-estimate agrees with extraction within 10 ps at the tree stage but not at
-global route (14 ps on the register mean, 32 ps on the channel registers).
+Not done: a release run (the pending list is not empty). The balance aims
+at the mean at SS only; FF is judged by ``make clock-targets`` but not
+balanced. The placement estimate agrees with extraction within 10 ps at the
+tree stage but not at global route (14 ps on the register mean, 32 ps on the
+channel registers). The west input group's offset had two attempts (a lead
+of 12 ps in d1, none from h1).
