@@ -118,6 +118,10 @@ Known weaknesses:
 * The mean register arrival in the flow's clock report stands at 474.7 ps against the
   480 ps target (sign-off's figure 443.9 ps); the two foot levels that give the south banks
   their lead take about 60 ps of it.
+* The balance of the tree aims at the mean arrival at SS only; FF is judged by
+  `make clock-targets` but not balanced, and the west input group sits 8.8 ps early at SS.
+* The hand-off model session reads hold from input ports at -9.5 ps at SS, since its SDC
+  has no driving cells; the stand-alone SDCs with driving cells read at least +8.0 ps.
 * The hand-off Liberty models' clock-to-output arcs carry no OCV derate; the integration
   notes say how to apply it.
 * The equivalence proof of `make equiv` leaves registers free and holds `scan_en` at 0;
