@@ -201,7 +201,7 @@ covers it.
    * - D1
      - Port group offsets made by cells shrink from SS to FF and those made by wire do not: the west inputs' planned lead (25 ps at SS) read 15.7 ps at FF, and the ``clk`` reset synchronizers stood 35 ps late by wire in a north channel.
      - serious
-     - The west lead is planned per corner. On the second round's tree the west input group stands within 5 ps of the mean at both corners with no planned lead, and its hold is met by repair, so the plan is 0 ps at SS and FF, which also keeps the group inside the skew target. The reset synchronizer is moved to the band's upper edge below its pin. The balance runs on the placement estimate and again on each ECO round's extraction.
+     - The west lead is planned per corner. On the second round's tree the west input group stands within 5 ps of the mean at both corners with no planned lead, and its hold is met by repair, so the plan is 0 ps at SS and FF, which also keeps the group inside the skew target. The reset synchronizer is moved to the band's upper edge below its pin. The balance runs on the placement estimate and again on each ECO round's extraction, aims at the mean at SS and at FF, and holds the nets that clock port registers to 2 ps, since with 6 ps for each net alone the west input group stood 8.8 ps early at SS (signoff-9).
      - ``make clock-targets`` (every port group at SS and FF against its planned offset) and ``make ports``; runs/tree-3.rst
    * - D2
      - The tree buffer and clock power targets had no budget.

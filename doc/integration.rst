@@ -11,7 +11,7 @@ and two asynchronous clocks.
 
 The ports and registers are specified in the interface specification, and the
 floorplan and pin order in the physical design notes. The views described here
-are those of release 2.0's layout (run signoff-9) unless a run is named.
+are those of release 2.0's layout (run signoff-11) unless a run is named.
 
 Release 2.0 keeps release 1.0's pins, pin order, outline, supplies and feed
 points, and release 1.1's register map (``SATURATED`` at 0x07C, version 2 in
@@ -50,7 +50,10 @@ file                                                content
 
 Each timing model is written in a session of its own, with only that corner's
 libraries loaded. With several corners loaded, every model would get the slow
-corner's clock-to-output, which hides hold misses at the chip level. The
+corner's clock-to-output, which hides hold misses at the chip level. On the
+signoff-11 layout, the rising clock-to-output arc of ``ftie_valid`` at the
+smallest slew and load reads 583.8, 427.4 and 338.2 ps in the SS, TT and FF
+models. The
 models are written from the functional SDC with its ``set_driving_cell`` lines
 removed, because the model would otherwise count the driving cell into every
 arc of a port.
@@ -75,16 +78,16 @@ The GDS holds each bank as an empty cell, because the kit has no layout of
 takes the bank from its LEF pins, as the block's own sign-off does.
 
 Corners and timing of the views, from the hand-off sessions on release 2.0's
-layout (``make handoff`` from a clean checkout of commit f83307e), against the
-whole sign-off run signoff-9 of the same checkout:
+layout (``make handoff`` from a clean checkout of commit 0631189), against the
+whole sign-off run signoff-11 of the same checkout:
 
 ====== ============== ============= ============= ============= =============
 corner conditions     setup slack,  hold slack,   setup slack,  hold slack,
                       hand-off      hand-off      sign-off      sign-off
 ====== ============== ============= ============= ============= =============
-SS     0.63 V, 100 C  +20.5 ps      +20.7 ps      +27.2 ps      +16.5 ps
-TT     0.70 V, 25 C   +136.5 ps     +13.7 ps      not judged    +10.9 ps
-FF     0.77 V, 0 C    +187.9 ps     +8.0 ps       not judged    +5.6 ps
+SS     0.63 V, 100 C  +23.7 ps      +21.4 ps      +30.8 ps      +20.9 ps
+TT     0.70 V, 25 C   +134.3 ps     +14.2 ps      not judged    +13.6 ps
+FF     0.77 V, 0 C    +183.6 ps     +8.2 ps       not judged    +7.0 ps
 ====== ============== ============= ============= ============= =============
 
 The hand-off sessions time the block on the router's extraction, which is
@@ -92,10 +95,12 @@ also the hand-off SPEF, with the functional SDC less its driving cells, read
 once the wires are extracted so that the port budgets count from the register
 that sign-off picks. The hold figures above are those of paths that registers
 and banks launch. Paths from input ports (``scan_in`` into the first register
-of a chain, ``tie_data`` into the west input registers) read -9.5, -2.8 and
--1.6 ps at SS, TT and FF there: without a driving cell the port switches with
-a zero slew, so these paths are faster than under the project SDC, and the
-six stand-alone SDCs, which keep the driving cells, read at least +8.0 ps.
+of a chain, ``tie_data`` into the west input registers) read +2.0, +4.6 and
++2.8 ps at SS, TT and FF there (-9.5, -2.8 and -1.6 ps on signoff-9's
+layout): without a driving cell the port switches with a zero slew, so these
+paths are faster than under the project SDC, whose hold sign-off reads at
++7.0 ps or more; the six stand-alone SDCs keep the driving cells and give
+the project SDC's port slacks.
 The port hold times in the models come from these zero-slew edges, so they
 are the stricter side for a chip that drives the ports through cells.
 Release 1.0's views (run route-6) are described in the records of runs
@@ -129,14 +134,14 @@ registers and the mean arrival of their clock in its first lines:
 ====== ================ ================= =================
 corner ``clk``, func     ``clk``, shift    ``pclk``, both
 ====== ================ ================= =================
-SS     400.7 ps         398.8 ps          187.8 ps
-TT     308.2 ps         306.3 ps          137.5 ps
-FF     256.4 ps         254.6 ps          109.3 ps
+SS     438.8 ps         438.0 ps          193.6 ps
+TT     327.3 ps         326.3 ps          143.4 ps
+FF     264.9 ps         264.0 ps          115.5 ps
 ====== ================ ================= =================
 
-The budget of 360 ps at SS thus lets ``tie_data`` arrive up to about 761 ps
+The budget of 360 ps at SS thus lets ``tie_data`` arrive up to about 799 ps
 after the ideal clock edge. In shift mode, with ``scan_en`` held high by case
-analysis, the mean comes out about 2 ps earlier.
+analysis, the mean comes out about 1 ps earlier.
 
 ``make handoff`` checks every file in a fresh OpenSTA session with the
 hand-off netlist, the corner's SPEF and the kit's Liberty alone. The file
@@ -216,20 +221,20 @@ Clock insertion delay
 
 The four instances are balanced on the mean ``clk`` arrival at each block's
 registers, from the ``clk`` pin, which sign-off gives at each corner (run
-signoff-9):
+signoff-11):
 
 ====== =================== ===================== ======================
 corner release 2.0          release 1.1 (eco-1)   bank clock pins, 2.0
 ====== =================== ===================== ======================
-SS     443.9 ps             605.4 ps              329 to 365 ps
-TT     330.8 ps             452.4 ps              not reported
-FF     267.7 ps             365.9 ps              159 to 211 ps
+SS     442.7 ps             605.4 ps              331 to 361 ps
+TT     330.9 ps             452.4 ps              not reported
+FF     268.4 ps             365.9 ps              161 to 206 ps
 ====== =================== ===================== ======================
 
 The bank clock pins' figures are the flow's own report on its extraction;
 with the clock lines at the least width, sign-off's extraction read them
 about 4 ps later at FF on a trial of the same structure (run tree-3, trial
-e3). ``pclk``'s mean arrival is 183.1 ps at SS. A chip that balanced four
+e3). ``pclk``'s mean arrival is 199.0 ps at SS. A chip that balanced four
 instances of release 1.1 must move their ``clk`` taps by the difference,
 about 160 ps at SS.
 
@@ -401,8 +406,8 @@ The drop inside the block and the drop of the chip's bumps, package and grid
 add up, so the 3% is split between the levels. The block was analysed from
 its feed points on the M9 straps:
 
-* Run signoff-9 (release 2.0's layout) read 0.54% (3.8 mV) at 231.9 mW, of which
-  188 mW are the banks; release 1.0's layout read 0.64% at 237.9 mW.
+* Run signoff-11 (release 2.0's layout) read 0.55% (3.9 mV) at 231.3 mW, of
+  which 188 mW are the banks; release 1.0's layout read 0.64% at 237.9 mW.
 * Scaled to the 260 mW budget, that is about 0.6%.
 
 We therefore keep 1% (7 mV) of each rail for the block and leave 2% (14 mV)
@@ -427,9 +432,9 @@ route-3 the slow model read about 11 ps less hold at the west and ready inputs
 than flat timing on the sign-off parasitics (run handoff-1).
 
 The views were built from release 2.0's layout, whose whole sign-off run
-(signoff-9) ended in SIGNOFF PASS; the project's own clock targets that it
+(signoff-11) ended in SIGNOFF PASS; the project's own clock targets that it
 misses stand in signoff/pending. The Liberty models were compared with the
 block's own flat timing at SS (``make handoff-compare``: the port group
-figures within 0.9 ps, the output arcs 27 to 31 ps apart, which is the
+figures within 0.93 ps, the output arcs 27.5 to 31.2 ps apart, which is the
 missing derate), not
 with a chip level, because no chip level exists in this repository.

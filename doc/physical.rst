@@ -217,8 +217,8 @@ channel repeaters    one in the middle of each channel line                  16
 gates, copies and    beside their tap in the band; at the centroid of their  142 gates
 distribution buffers registers in a channel                                   and copies,
                                                                               26 buffers
-leaf levels          built by the tree builder below each gate, copy and     1,287 and
-                     distribution buffer, then padded to one depth           132
+leaf levels          built by the tree builder below each gate, copy and     1,174 and
+                     distribution buffer, then padded to one depth           131
 north bank feed      a line buffer two rows below the root, then one on the  3
                      top row in the channels of columns 2 and 5, over the
                      north bank row on M6 and M7
@@ -267,7 +267,8 @@ or lower half, or the north or south channel.
   halved across its longer side.
 * Gates and copies are sized by the registers that they serve (``ICGx1`` up
   to 64, ``ICGx2`` up to 256, ``ICGx3`` above). The builder takes ``BUFx4f``
-  to ``BUFx8`` and clusters of up to 48 registers and 80 um.
+  to ``BUFx8``, clusters of up to 48 registers and 80 um, and twice its
+  default slew aim, so that a leaf buffer drives more registers.
 
 Equal depth and balance
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -275,17 +276,23 @@ Equal depth and balance
 The builder gives each net the levels that its spread and fanout need (one
 to three). Each net then gets level buffers (``BUFx2``) after its gate until
 every register has the same number of cells below its tap, the channel
-repeater counted. The nets are then balanced at SS: a net whose mean arrival
-is more than 6 ps from the mean over all registers tries every size of the
-balance lists on each of its level buffers, on the builder's buffers below
-them (all of one size) and on its gate or distribution buffer, and keeps the
-one change that brings it nearest; the tree is timed again and the next round
-starts. A weaker cell is not always slower, since a stronger one loads the
-cell above it more. Level buffers and single builder buffers may become delay
-cells (``HB1xp67`` to ``HB4xp67``). The west input registers aim 12 ps ahead
-of the mean. The clock tree stage balances on the placement estimate, and
-each ECO round balances again on the extracted wires before it repairs
-timing.
+repeater counted. The nets are then balanced at SS and FF: a net's offset is
+the larger of its mean arrival's distances from the mean over all registers
+at the two corners. A net more than 6 ps off (2 ps for a net that clocks a
+port register of the ``clk`` port groups) tries every size of the balance
+lists on each of its level buffers, on each level of the builder's buffers
+below them down to the first level of more than one (all of a level one
+size) and on its gate or distribution buffer, and keeps the one change that
+brings it nearest; where no one change brings it within its tolerance, it
+tries every pair of changes on two of those groups. The tree is timed again
+and the next round starts. A weaker cell is not always slower, since a
+stronger one loads the cell above it more. Level buffers and single builder
+buffers may become delay cells (``HB1xp67`` to ``HB4xp67``); buffers that
+drive registers keep to the builder's sizes. No port group has a planned
+lead. The clock tree stage balances on the placement estimate, and each ECO
+round balances again on the extracted wires before it repairs timing. The
+2 ps of the port nets hold each port group at the mean, where 6 ps for each
+of its nets alone left the west inputs 8.8 ps early (run tree-3).
 
 Banks
 ~~~~~
@@ -309,26 +316,26 @@ Every port group's registers are planned at the mean ``clk`` arrival, at SS
 and at FF, and the port budgets count from that mean. The first round's lead
 of the west input registers (25 ps at SS) shrank to 16 ps at FF, since cells
 made it, and took most of the 35 ps skew target; without it the west inputs'
-hold at FF is met by repair. Measured on the layout of run signoff-9 (``make
-ports``, flow extraction):
+hold at FF is met by repair. The nets that clock the port registers of the
+``clk`` port groups are balanced to 2 ps (Equal depth and balance). Measured
+on the layout of run signoff-11 (``make ports``, flow extraction):
 
 ================== ========== ============== ============== =============== ===============
 group              planned    setup / hold   setup / hold   offset from     offset from
                    offset     func SS (ps)   func FF (ps)   mean, SS (ps)   mean, FF (ps)
 ================== ========== ============== ============== =============== ===============
-west inputs        0          132.1 / 39.3   256.1 / 16.3   -8.8            -6.7
-``tie_ready``      0          114.9 / 172.5  214.9 / 94.2   +2.4            0.0
-ftie outputs       0          147.3 / 102.1  265.7 / 50.8   -0.3            -0.8
-win outputs        0          124.2 / 122.7  256.0 / 63.8   +0.8            -0.2
-east ready inputs  0          30.8 / 29.8    183.1 / 8.4    -1.3            -2.0
-``scan_in``        0          127.3 / 30.8   276.0 / 13.5   +0.5            0.0
-``scan_out``       0          174.5 / 127.1  298.8 / 58.8   +1.7            +3.4
-resets (``clk``)   0          154.3 / --     423.1 / --     -2.1            -1.5
+west inputs        0          130.0 / 40.7   256.7 / 16.0   0.0             -2.8
+``tie_ready``      0          106.2 / 191.2  206.7 / 101.8  -0.2            -0.1
+ftie outputs       0          147.8 / 108.0  263.4 / 51.7   +1.2            -0.8
+win outputs        0          135.0 / 123.5  256.6 / 62.0   +0.6            -1.0
+east ready inputs  0          30.5 / 31.6    183.9 / 9.0    -0.9            -1.2
+``scan_in``        0          117.5 / 36.8   272.4 / 16.3   +0.2            0.0
+``scan_out``       0          166.2 / 129.8  298.4 / 57.3   -0.6            +1.7
+resets (``clk``)   0          160.9 / --     426.8 / --     -2.4            -2.9
 ================== ========== ============== ============== =============== ===============
 
-The west input group misses its plan by 3.8 ps at SS and 1.7 ps at FF: its
-registers hang from several gates' nets, of which the balance brings each
-within 6 ps of the mean, and the group's own mean comes out early.
+With each net held only to 6 ps, the west input group stood at -8.8 ps at SS
+and -6.7 ps at FF in run signoff-9, all three of its nets on the early side.
 
 Bank window
 ~~~~~~~~~~~
@@ -377,10 +384,11 @@ below the plan; it gets no cells, and its lead is what the topology gives.
 As built, the north paths aim at 125 ps at SS: at 145 ps a trial read 0.24 ps
 short of read capture hold at SS at sign-off (run tree-3, trial d1), since
 the registers came later on the routed layout than on the estimate. The
-banks' least lead over their own input registers came out at 106 to 122 ps at
-SS and 39.5 to 53.5 ps at FF by column in run signoff-9, short of the 65 ps
-target at FF; the bank input hold is met with no hold buffer, with the gap of
-4 ps that hold repair counts there.
+banks' least lead over their own input registers came out at 105.5 to 120.1
+ps at SS and 43.3 to 50.2 ps at FF by column in run signoff-11 (mean leads
+62.2 to 69.0 ps at FF), short of the 65 ps target at FF; the bank input hold
+is met with no hold buffer, with the gap of 4 ps that hold repair counts
+there.
 
 Long lines
 ~~~~~~~~~~
@@ -432,6 +440,17 @@ leaf levels of the tree builder  1,445     1,130
 total                            1,661     1,392
 ================================ ========= ========
 
+As built in run signoff-11 (``make clock-power`` and the clock report), the
+network took 5.616 mW at TT: tree buffers 2.800 mW, gates and copies
+0.171 mW, wires 1.923 mW, tree input pins 0.722 mW. It had 1,461 buffers:
+root, trunk, foot levels, spine and columns 19; taps 37; channel repeaters
+16; bank lines and delay cells 58; distribution and level buffers 157; the
+builder's levels 1,174. The power target is met. The buffer count misses
+1,400 by 61, in the builder's levels (1,174 against 1,130), whose leaf
+buffers drive about 18 registers each, and in the bank delay cells; a
+larger slew aim for the builder took it from 1,557 to 1,461 and then hardly
+moved it (run tree-3, trials i3, i4 and j1).
+
 Hold
 ~~~~
 
@@ -459,20 +478,20 @@ hold is still repaired on extracted wires only. The repair pads only the ends th
 by default it also padded ends that met it narrowly, which accounted for most
 of the 5,500 buffers of route-3's global route stage. ``make hold-buffers``
 counts the hold buffers of a layout by the endpoints that they serve
-(release 1.0's layouts, and release 2.0's in runs signoff-5, signoff-7 and
-signoff-9):
+(release 1.0's layouts, and release 2.0's in runs signoff-5, signoff-7,
+signoff-9 and signoff-11):
 
-=============================== ============ ============ ============ ============ ============
-endpoints served                route-3      route-6      signoff-5    signoff-7    signoff-9
-=============================== ============ ============ ============ ============ ============
-scan inputs                     8,270        84           73           41           26
-bank inputs                     2,125        0            1,279        1,484        0
-data inputs from ``tie_data``   853          426          269          281          374
-other data inputs               1,168        599          18           21           6
-output ports                    0            57           0            0            0
-mixed and logic                 300          6            3            0            0
-all hold buffers                12,716       1,172        1,642        1,827        406
-=============================== ============ ============ ============ ============ ============
+=============================== ============ ============ ============ ============ ============ ============
+endpoints served                route-3      route-6      signoff-5    signoff-7    signoff-9    signoff-11
+=============================== ============ ============ ============ ============ ============ ============
+scan inputs                     8,270        84           73           41           26           18
+bank inputs                     2,125        0            1,279        1,484        0            0
+data inputs from ``tie_data``   853          426          269          281          374          415
+other data inputs               1,168        599          18           21           6            6
+output ports                    0            57           0            0            0            0
+mixed and logic                 300          6            3            0            0            0
+all hold buffers                12,716       1,172        1,642        1,827        406          439
+=============================== ============ ============ ============ ============ ============ ============
 
 The causes, and what was done at each:
 
@@ -483,8 +502,9 @@ The causes, and what was done at each:
 * Bank inputs. The lead was too short at FF: 65 to 75 ps in route-6, made by
   latency offsets that delayed every other register; 25 to 45 ps on release
   2.0's first tree, with an 11 ps gap of sign-off's extraction counted in
-  repair. The second round's foot levels give 39.5 to 53.5 ps, and with the
-  gap measured again at 4 ps no bank input needs a hold buffer (signoff-9).
+  repair. The second round's foot levels give 43.3 to 50.2 ps (signoff-11),
+  and with the gap measured again at 4 ps no bank input needs a hold buffer
+  (signoff-9 and signoff-11).
 * ``tie_data``. The input registers' late arrival at FF, under the OCV derate,
   stands after the reference register's early one, so the input's hold from
   the mean arrival needs padding; the gap of sign-off's extraction (5 ps) is

@@ -144,25 +144,28 @@ outline and pins whose ``clk`` network is designed from the floorplan
 
 Release 2.0 is signed off by sign-off but not released, since the release
 run, ``signoff --release``, needs an empty pending list and the project's own
-clock targets still miss some of theirs. The whole sign-off run signoff-9,
-``make signoff`` from a clean checkout of commit f83307e, ended in SIGNOFF
+clock targets still miss two of theirs. The whole sign-off run signoff-11,
+``make signoff`` from a clean checkout of commit 0631189, ended in SIGNOFF
 PASS for ``jtf`` with 27 checks passed (``goals``, ``slack``, ``clocks``,
 ``drc``, ``lvs``, ``equiv``, ``gatesim`` and ``mutants`` among them): clock
-skew 22.5 ps (at most 35), mean arrival 443.9 ps at SS (at most 480), port
-skew 10.0 ps, power 231.90 mW (at most 232.27), setup +27.2 ps, hold +16.5,
-+10.9 and +5.6 ps at SS, TT and FF in both modes. An earlier run of commit
-eefda3f (signoff-8) also passed, with 231.57 mW and 25.0 ps of skew.
+skew 20.7 ps (at most 35), mean arrival 442.7 ps at SS (at most 480), port
+skew 9.5 ps, power 231.26 mW (at most 232.27), setup +30.8 ps, hold +20.9,
++13.6 and +7.0 ps at SS, TT and FF in both modes. Earlier runs of commits
+eefda3f (signoff-8), f83307e (signoff-9) and dfd509c (signoff-10) also
+passed.
 
 The second round (runs/tree-3.rst) feeds the north bank gates from the root
 along the top edge, the south bank gates by a repeated line from the trunk's
 foot, gives the channel groups taps of their own, and balances every group's
-cells by trial on the estimate and again on the extracted wires. Of the
-project's own steps, 17 passed in the same run. ``make clock-targets`` misses
-the tree buffers (1,557 against 1,400), the bank lead at FF (39.5 ps against
-65 ps, with no hold buffer ahead of a bank input), the west input group's
-offset (-8.8 ps at SS and -6.7 ps at FF against 0 +- 5 ps) and the clock
-network power (5.864 mW against 5.836 mW); each miss stands in
-signoff/pending with its best figure and cause. The hand-off views of the signoff-9 layout were written by ``make
-handoff`` from the same checkout, and ``make handoff-compare`` ran on them
-(every stand-alone SDC within 0.0000 ps of the project SDC's port slacks,
-the models' port groups within 0.92 ps of flat timing).
+cells by trial at SS and FF on the estimate and again on the extracted
+wires, with the nets of the port registers held to 2 ps; the tree builder
+works at a larger slew aim. Of the project's own steps, 17 passed in the same
+run. ``make clock-targets`` misses the tree buffers (1,461 against 1,400) and
+the bank lead at FF (43.3 ps against 65 ps, with no hold buffer ahead of a
+bank input); each miss stands in signoff/pending with its best figure and
+cause. Every port group stands within 3.2 ps of the clock's mean at SS and
+FF, and the clock network takes 5.616 mW at TT (at most 5.836). The hand-off
+views of the signoff-11 layout were written by ``make handoff`` from the same
+checkout, and ``make handoff-compare`` ran on them (every stand-alone SDC
+within 0.0000 ps of the project SDC's port slacks, the models' port groups
+within 0.93 ps of flat timing).

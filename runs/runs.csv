@@ -38,3 +38,5 @@ estimate-1,folded RTL of version 2 (64504 cells),detailed route from the tree st
 tree-3,folded RTL of version 2 (64504 cells),final (flow figures of trial h3: second-round clock tree at the least width; other trials in the record),75303,12970,64.4,20.6,0.0,8.0,not read,0,runs/tree-3.rst
 signoff-8,folded RTL of version 2 (64504 cells),whole sign-off from a clean checkout of eefda3f (trial h2),74428,12911,64.3,26.8,0.0,7.0,not read,0,runs/signoff-9.rst
 signoff-9,folded RTL of version 2 (64504 cells),whole sign-off from a clean checkout of f83307e (trial h3),75303,12970,64.4,27.2,0.0,5.6,not read,0,runs/signoff-9.rst
+signoff-10,folded RTL of version 2 (64504 cells),whole sign-off from a clean checkout of dfd509c (trial i4),74279,12891,64.7,25.2,0.0,8.1,not read,0,runs/signoff-11.rst
+signoff-11,folded RTL of version 2 (64504 cells),whole sign-off from a clean checkout of 0631189 (trial j1),74517,12915,64.7,30.8,0.0,7.0,not read,0,runs/signoff-11.rst

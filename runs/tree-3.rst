@@ -86,6 +86,14 @@ h1    g3, no west lead, hold gaps 4 and 5 ps         469.4  20.1  244.4 20.0  74
 h2    h1 with the fitted layer values                472.4  27.7  244.7 16.3  102.7/38.2 0     418   1,557 21.2  --
 h3    h2, buffers at registers keep the builder's    474.8  28.0  246.6 18.3  106.3/39.4 0     --    1,557 20.6  --
       sizes
+i1    h3, balance at SS and FF, pairs of changes,    471.8  15.8  245.9 18.9  104.8/40.2 0     452   1,557 21.6  5.851
+      builder levels below one buffer, west input
+      nets to 2 ps
+i2    i1, load ratio 1.2                             475.2  21.8  248.8 20.7  106.1/41.3 0     465   1,471 17.9  5.733
+i3    i1, east port nets to 2 ps as well             470.4  14.7  245.3 16.8  105.6/43.3 0     423   1,557 19.4  5.846
+i4    i3, load ratio 1.2                             474.9  21.7  247.8 17.8  104.3/39.7 1     479   1,471 17.7  5.705
+i5    i3, clusters of 64 in 100 um, load ratio 1.5   472.9  16.9  246.6 15.0  101.0/35.7 39    481   1,481 16.6  --
+j1    i4, load ratio 1.6                             471.8  21.4  246.1 17.4  105.5/43.3 0     439   1,461 23.8  5.616
 ===== ============================================== ====== ===== ===== ===== ========== ===== ===== ===== ===== ======
 
 Trials h1, h2 and h3 were each signed off from a clean checkout of their commit
@@ -171,63 +179,133 @@ the port group of the west inputs stands within 5 ps of the mean without it
 Its hold at FF is met by repair (428 hold buffers from ``tie_data`` in g3), so
 the planned lead is 0 ps at both corners.
 
+Balance at both corners
+-----------------------
+
+On signoff-9's layout the west input group stood at -8.8 ps at SS and -6.7 ps
+at FF. Its 131 registers hang from three nets: 56 below a copy of the input
+gate (-13.7 ps at SS on the flow's extraction), 72 below another gate of the
+west unit (-8.7 ps) and 3 on a distribution net (+1.8 ps). A probe on the
+signoff-9 database tried every size on each cell of the copy's net: its
+level buffer, at ``BUFx2``, is the weakest buffer; as ``HB1xp67`` it put the
+net at +25.4 ps, and no single change came nearer than -13.7 ps (the gate's
+sizes gave -18.7 to -13.7 ps). The steps between sizes are larger than the
+tolerance, and each net of a group was judged alone, so all three could stand
+early together. The same probe found a lane net of 685 registers at +11.9 ps
+whose builder tree has a single first buffer: no size of it came nearer than
++12.0 ps, and the buffers below it were no group of the balance.
+
+Commit d6ba70d changes the balance at these causes:
+
+* the aim counts at SS and at FF, and a net's offset is the larger of the
+  two;
+* where no single change brings a net within its tolerance, every pair of
+  changes on two of its groups is tried (the probe's balance left the
+  copy's net with its level buffer as ``BUFx12f``, the builder's first
+  buffer as ``HB1xp67`` and the gate as ``ICGx6p67DC``, at +1.2 ps at SS and
+  -2.3 ps at FF);
+* below a single builder buffer, its loads form a further group;
+* nets that clock port registers of the ``clk`` port groups keep to 2 ps
+  (``CLOCK_PORT_BALANCE``).
+
+Trial i1 held only the west input nets to 2 ps: the west group came to +0.7
+ps at SS and -2.4 ps at FF, but the mean moved, and the ftie and win output
+groups read -5.3 and -5.0 ps at SS. Trial i3 holds the east port nets as
+well: every ``clk`` port group within 3.8 ps at both corners (west inputs
+-1.7 and -3.8 ps), skew at SS 14.7 ps in the flow's report. The balance
+converged in three rounds at the tree stage and changed one to three nets in
+each ECO round.
+
+With the balance at both corners, the builder's load ratio of 1.2 (twice its
+slew aim), which trial d5 gave up for skew, took the tree from 1,557 to 1,471
+buffers and the clock network from 5.846 to 5.705 mW (i4 against i3). A ratio
+of 1.5 with clusters of 64 in 100 um gave more buffers (1,481) and 39 hold
+buffers ahead of bank inputs (i5). A ratio of 1.6 alone (j1) took the tree
+to 1,461 buffers and the clock network to 5.616 mW, with no hold buffer
+ahead of a bank input. The leaf buffers then drive about 18 registers each,
+and the ratio no longer binds: from 1.2 to 1.6 it saved 10 buffers.
+Sign-off's ``slack``, ``power`` and ``clocks`` on trials i3, i4 and j1 (all
+passed):
+
+========================== ========= ========= =========
+figure                     i3        i4        j1
+========================== ========= ========= =========
+setup, SS                  +25.2 ps  +25.2 ps  +30.8 ps
+hold, SS / TT / FF         +15.3 /   +17.9 /   +20.9 /
+                           +11.2 /   +12.7 /   +13.6 /
+                           +5.5 ps   +8.1 ps   +7.0 ps
+``power_mw``               231.55    231.32    231.26
+clock skew                 22.5 ps   22.3 ps   20.7 ps
+port skew                  7.1 ps    8.5 ps    9.5 ps
+clock slew, TT             37.8 ps   39.5 ps   56.1 ps
+clock latency              439.6 ps  442.8 ps  442.7 ps
+========================== ========= ========= =========
+
+Trial i4 was signed off from a clean checkout of its commit (dfd509c, run
+signoff-10): SIGNOFF PASS, but its clock targets missed four, among them one
+hold buffer ahead of a bank input in column 0 (least lead at FF 39.7 ps) and
+the ``pclk`` reset synchronizer at -5.8 ps at SS. Trial j1 (commit 0631189,
+run signoff-11) is the layout of record. Its clock pin slew at TT, 56.1 ps
+against sign-off's 60 ps, is the thinnest of the three.
+
 Clock power and buffers
 -----------------------
 
-The budget of the physical notes was not met. Smaller sizing (b2 against b1)
-saved 0.46 mW; a slew aim of 1.5 in the builder (d2) took the tree to 1,433
-buffers and 6.019 mW but raised skew to 58.8 ps, since the large nets of the
-lanes came late and the balance could not pull them in; 1.2 (d5) gave 1,398
-buffers and 46.0 ps. The tree keeps the default slew aim, so the buffer and
-clock power targets stay open with the figures of the sign-off run below.
+Smaller sizing (b2 against b1) saved 0.46 mW; a slew aim of 1.5 in the
+builder (d2) took the tree to 1,433 buffers and 6.019 mW but raised skew to
+58.8 ps, since the large nets of the lanes came late and the balance could
+not pull them in; 1.2 (d5) gave 1,398 buffers and 46.0 ps. With the balance
+at both corners, which moves those nets through their builder's levels, the
+ratio of 1.6 (j1) costs no skew and is kept.
 
-Against the budget of the physical notes, run signoff-9's clock network
-(``make clock-power``) took 5.864 mW at TT:
+Against the budget of the physical notes, the clock network (``make
+clock-power`` at TT) of runs signoff-9 and signoff-11:
 
-================================ ========= ======== ==========
-component                        signoff-7 budget   signoff-9
-                                 (mW)      (mW)     (mW)
-================================ ========= ======== ==========
-clock wires                      2.114     1.95     1.932
-tree buffers and inverters       3.423     2.70     2.974
-clock gates and copies           0.226     0.20     0.173
-tree input pins                  0.873     0.75     0.785
-total                            6.636     5.65     5.864
-================================ ========= ======== ==========
+================================ ========= ======== ========== ===========
+component                        signoff-7 budget   signoff-9  signoff-11
+                                 (mW)      (mW)     (mW)       (mW)
+================================ ========= ======== ========== ===========
+clock wires                      2.114     1.95     1.932      1.923
+tree buffers and inverters       3.423     2.70     2.974      2.800
+clock gates and copies           0.226     0.20     0.173      0.171
+tree input pins                  0.873     0.75     0.785      0.722
+total                            6.636     5.65     5.864      5.616
+================================ ========= ======== ========== ===========
 
-The wires and gates came inside their budget; the buffers did not, since the
-builder's leaf level stayed at about 15 registers a buffer, and a larger slew
-aim, which cut it, cost skew.
+The total is within the target of 5.836 mW, though not within the budget of
+5.65 mW: the buffers took 0.10 mW more than budgeted. The tree buffers
+(1,461) miss 1,400 in the builder's levels (1,174 against 1,130), whose leaf
+buffers drive about 18 registers each at the ratio of 1.6, and in the bank
+delay cells (37).
 
 Result
 ------
 
-Run signoff-9, ``make signoff`` from a clean checkout of f83307e (trial h3's
+Run signoff-11, ``make signoff`` from a clean checkout of 0631189 (trial j1's
 layout), against the release 2.0 targets:
 
-============================================ ================= =================== ======
-target                                       signoff-7         signoff-9           met
-============================================ ================= =================== ======
-mean arrival, SS (sign-off; flow's report)   403 ps; 432.8 ps  443.9 ps; 474.7 ps  yes
-cells to a register, below each tap          10, 4             13, 4               yes
-tree buffers (at most 1,400)                 1,661             1,557               no
-skew, SS (sign-off, at most 35 ps)           90.5 ps           22.5 ps             yes
-bank lead, FF (at least 65 ps)               28.7 ps           39.5 ps             no
-hold buffers ahead of bank inputs (none)     1,484             0                   yes
-port groups within 5 ps, SS and FF           11 offsets off    west inputs -8.8    no
+============================================ ================= =================== =================== ======
+target                                       signoff-7         signoff-9           signoff-11          met
+============================================ ================= =================== =================== ======
+mean arrival, SS (sign-off; flow's report)   403 ps; 432.8 ps  443.9 ps; 474.7 ps  442.7 ps; 471.7 ps  yes
+cells to a register, below each tap          10, 4             13, 4               13, 4               yes
+tree buffers (at most 1,400)                 1,661             1,557               1,461               no
+skew, SS (sign-off, at most 35 ps)           90.5 ps           22.5 ps             20.7 ps             yes
+bank lead, FF (at least 65 ps)               28.7 ps           39.5 ps             43.3 ps             no
+hold buffers ahead of bank inputs (none)     1,484             0                   0                   yes
+port groups within 5 ps, SS and FF           11 offsets off    west inputs -8.8    all within 3.2 ps   yes
                                                                and -6.7 ps
-clock network power (at most 5.836 mW)       6.636 mW          5.864 mW            no
-``power_mw`` (at most 232.27 mW)             232.59 mW         231.90 mW           yes
-hold, SS / TT / FF (at least +5 ps)          +16.0/+12.8/+6.9  +16.5/+10.9/+5.6    yes
-hold buffers (at most 1,172)                 1,827             406                 yes
-setup, SS (at least +17 ps)                  +29.2 ps          +27.2 ps            yes
-bus plan                                     20 hops over      every rule met      yes
+clock network power (at most 5.836 mW)       6.636 mW          5.864 mW            5.616 mW            yes
+``power_mw`` (at most 232.27 mW)             232.59 mW         231.90 mW           231.26 mW           yes
+hold, SS / TT / FF (at least +5 ps)          +16.0/+12.8/+6.9  +16.5/+10.9/+5.6    +20.9/+13.6/+7.0    yes
+hold buffers (at most 1,172)                 1,827             406                 439                 yes
+setup, SS (at least +17 ps)                  +29.2 ps          +27.2 ps            +30.8 ps            yes
+bus plan                                     20 hops over      every rule met      every rule met      yes
                                              150 um
-============================================ ================= =================== ======
+============================================ ================= =================== =================== ======
 
-Not done: a release run (the pending list is not empty). The balance aims
-at the mean at SS only; FF is judged by ``make clock-targets`` but not
-balanced. The placement estimate agrees with extraction within 10 ps at the
-tree stage but not at global route (14 ps on the register mean, 32 ps on the
-channel registers). The west input group's offset had two attempts (a lead
-of 12 ps in d1, none from h1).
+Two targets stay open in signoff/pending: the tree buffers and the bank lead
+at FF. Not done: a release run (the pending list is not empty). The
+placement estimate agrees with extraction within 10 ps at the tree stage but
+not at global route (14 ps on the register mean, 32 ps on the
+channel registers).
