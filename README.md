@@ -87,10 +87,9 @@ every target of release 1.0 are met. No release run was made, since `signoff --r
 needs an empty pending list. `make handoff` and `make handoff-compare` ran from the same
 checkout after the run (integration notes).
 
-CI (`make ci`) on a clean clone of commit dfd509c with an empty HOME passed all 17 steps in
-1,955 s (33 minutes, beside a sign-off run on the same machine). Commit 0631189 changes
-only the tree builder's load ratio from dfd509c, which CI's layout flow also runs; later
-commits change documents, records, pictures and the pending list only.
+CI (`make ci`) on a clean clone of commit 9bab1df (the layout of signoff-11 and its records)
+with an empty HOME passed all 17 steps in 2,040 s (34 minutes); an earlier run on dfd509c
+passed in 1,955 s beside a sign-off run. Later commits change this README only.
 
 Releases 1.0 (commit faa8957) and 1.1 (commit d115fa6) are signed off and are rebuilt from
 their own commits (doc/release.rst); a release's `signoff lock` compares with the lock that
