@@ -136,7 +136,7 @@ covers it.
    * - V4
      - The stated high-pass corner limit ``fs / 1,100`` overflows ``HP_C1``.
      - minor
-     - The limit is ``fs / 1,137``.
+     - The limit is ``fs / 1,138``.
      - coefficient generator's range check
    * - V5
      - "Each word is read twice" is wrong with warm-up and the clamp; an injected error in word 0 at ``W`` = 8192 counts 8,196 times.

@@ -251,8 +251,9 @@ nets need no timing beyond reaching the pins.
   both clocks running. The length counts at the pins.
 * ``presetn`` resets the APB domain and also holds the main domain's control
   in reset. All registers return to their reset values, a run in progress is
-  lost and the east FIFOs are emptied. ``pready`` stays low during the reset,
-  so an APB access then waits.
+  lost and the east FIFOs are emptied. ``pready`` is low from the second
+  ``pclk`` edge after ``presetn`` falls to the second after it rises
+  (interface specification, Registers), so an APB access then waits.
 * ``rst_n`` resets the main domain alone. The APB registers keep the
   configuration, ``BUSY`` clears and ``STATUS.ABORTED`` is set if a run was in
   progress. No interrupt is raised. A new START is refused until
@@ -275,10 +276,10 @@ beats in a capture phase, with ``tie_ready`` high throughout the phase.
 
 The two east streams share one credit. The sequencer issues a sample only when
 both east FIFOs have room for everything in flight, so back-pressure on either
-stream pauses the whole filter phase. A sink that holds ``win_ready`` low
-stops ``ftie`` once the 16-result FIFO is full, which is after at least one
-whole window and at most two. The memory controller must therefore never make
-``win_ready`` wait for more ``ftie`` beats, or both streams stop for good.
+stream pauses the whole filter phase. Where ``ftie`` stops while ``win_ready``
+is low is given in the interface specification (Flow control). The memory
+controller must keep the rule given there for the two readies, or both
+streams stop for good.
 
 With both sinks always ready, a filter phase takes ``8 * (8192 + W)`` cycles
 plus the pipeline fill, about 2 samples per cycle (1,997 filtered samples per
@@ -360,10 +361,11 @@ In shift mode every clocked port keeps 40% of the 10 ns period (4 ns)
 outside. The block was timed with inputs driven by ``BUFx2_ASAP7_75t_R``, the
 clocks by ``BUFx4_ASAP7_75t_R``, and with loads of 4 fF on ``tie_ready``,
 20 fF on the east outputs and 10 fF on the north outputs. Stronger loads or
-weaker drivers need a new check of the block. Port skew was 21.6 ps in run
-signoff-4. The 128 west input registers are clocked about 20 ps ahead of the
-mean arrival at SS, so that an input that changes at the mean arrival meets
-their hold (physical design notes, Input port registers).
+weaker drivers need a new check of the block. Sign-off measured a port skew
+of 9.5 ps. No port group is clocked ahead of the mean arrival, and the
+west input registers stand 0.0 ps from it at SS and -2.8 ps at FF (physical
+design notes, Port groups). Their hold is met by the 415 hold buffers on
+``tie_data``.
 
 Scan
 ----
@@ -384,14 +386,14 @@ Shift is run as follows:
   output. A chain with an odd number of flops returns the complement of what
   was shifted in.
 
-The chains of the final netlist of run route-6:
+The chains of the final netlist of run signoff-11:
 
 ================================== ======== ======= ===============
 chains                             clock    flops   ``scan_out``
 ================================== ======== ======= ===============
-0, 3, 6, 9, 12                     ``clk``  1,157   inverted
-1, 2, 4, 5, 7, 8, 10, 11, 13, 14   ``clk``  1,158   as shifted in
-15                                 ``pclk`` 433     inverted
+0 to 6, 8 to 13                    ``clk``  1,159   inverted
+7, 14                              ``clk``  1,160   as shifted in
+15                                 ``pclk`` 451     inverted
 ================================== ======== ======= ===============
 
 The project's own scan check (``make scan-check``) shifts a pattern through

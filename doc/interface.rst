@@ -58,12 +58,46 @@ Software writes the configuration registers and then ``CTRL`` with
    sinks (for a capture-only run, when the last beat has been written), the
    run is done. ``IRQ_STATUS.DONE`` is set, the counters are updated and
    ``BUSY`` clears at one ``pclk`` edge, when the handshake has returned to
-   rest, two to three ``pclk`` periods after the acknowledge is first seen.
-   A START from the interrupt handler is therefore accepted.
+   rest (Response times). A START from the interrupt handler is therefore
+   accepted.
 
 A filter-only run filters the record left by the last capture, so one record
 can be filtered again with another configuration. After a reset the banks
 hold no defined record until a capture has been done.
+
+Response times
+~~~~~~~~~~~~~~
+
+Software and the neighbours can tell a slow response from a hang by these
+bounds:
+
+========================================= =====================================
+event                                     response
+========================================= =====================================
+``pclk`` edge that accepts START          the run starts at the fifth ``clk``
+                                          edge after it (``tie_ready`` rises
+                                          there in a capture)
+last east transfer of a run that filters  ``DONE`` set and ``BUSY`` clear
+                                          within 8 ``pclk`` periods
+last west transfer of a capture-only run  ``DONE`` set and ``BUSY`` clear
+                                          within 10 ``pclk`` periods
+``rst_n`` falls                           ``STATUS.MAIN_RESET`` reads 1 within
+                                          3 ``clk`` cycles and 2 ``pclk``
+                                          periods
+``rst_n`` rises                           ``STATUS.MAIN_RESET`` reads 0 within
+                                          3 ``clk`` cycles and 2 ``pclk``
+                                          periods
+``presetn`` rises                         ``STATUS.MAIN_RESET`` reads 0 within
+                                          4 ``pclk`` periods and 3 ``clk``
+                                          cycles
+``STATUS.MAIN_RESET`` reads 1 in a run    the next read, one ``pclk`` period
+                                          later, shows ``ABORTED`` set and
+                                          ``BUSY`` clear
+========================================= =====================================
+
+The figures are those of the RTL. Where an asynchronous input changes within
+a synchronizer flop's setup and hold window, that synchronizer can take one
+more edge of its clock.
 
 Filtered stream
 ~~~~~~~~~~~~~~~
@@ -103,12 +137,13 @@ The sequencer issues a sample index only when both east FIFOs hold room for
 everything in flight. A lane never stalls and no sample is lost: back-pressure
 on either stream pauses the whole filter phase at an index boundary. The two
 streams share this credit, so a sink that holds ``win_ready`` low also stops
-``ftie`` once the result FIFO is full. The filtered FIFO holds 8 beats and the
-result FIFO 16 results, each behind its port register. Because the result FIFO
-holds two window-end bursts, ``ftie`` keeps flowing for at least one whole
-window (and at most two) while ``win_ready`` is low. With both sinks always
-ready the filter phase takes ``8 * (8192 + W)`` cycles plus the pipeline
-fill.
+``ftie``. The filtered FIFO holds 8 beats and the
+result FIFO 16 results, each behind its port register. While ``win_ready`` is
+low, ``ftie`` stops at the end of the window in progress, or at the end of the
+next window if no more than one result of earlier windows was still to be
+taken when ``win_ready`` fell. Neither ready may wait for a transfer on the
+other stream. With both sinks always ready the filter phase takes
+``8 * (8192 + W)`` cycles plus the pipeline fill.
 
 Latency
 ~~~~~~~
@@ -123,16 +158,18 @@ Registers
 
 APB, 32-bit data, no wait states. The access is decoded in the access phase
 (``psel`` and ``penable`` high) and completes in that cycle. ``paddr[1:0]``
-are ignored. ``pready`` is held low while the APB domain is in reset, so an
-access then waits until the reset has ended.
+are ignored. ``pready`` falls at the second ``pclk`` edge after ``presetn``
+falls and rises at the second edge after it rises, so an access in between
+waits until the reset has ended. An access that completes while ``pready`` is
+still high acts on the registers, which the reset then clears.
 
 ``pslverr`` is raised, and the write has no effect, for:
 
 * a write to a configuration register (``CTRL``, ``WARMUP`` to ``INJ1_MASK_HI``)
   while ``BUSY`` is set;
-* a write to ``CTRL`` with ``START`` = 1 while ``BUSY`` is set, while the main
-  domain is in reset (``STATUS.MAIN_RESET``), or with neither ``CAPTURE`` nor
-  ``FILTER`` set;
+* a write to ``CTRL`` with ``START`` = 1 while ``BUSY`` is set, while
+  ``STATUS.MAIN_RESET`` is set, or with neither ``CAPTURE`` nor ``FILTER``
+  set;
 * a ``WARMUP`` write whose ``pwdata`` is above 8,192;
 * a write to a read-only register, and any access to an address not listed
   (reads then return 0).
@@ -166,11 +203,17 @@ offset  name             access fields
 0x060   ``INJ1_WORD``    RW     as ``INJ0_WORD``
 0x064   ``INJ1_MASK_LO`` RW     as ``INJ0_MASK_LO``
 0x068   ``INJ1_MASK_HI`` RW     as ``INJ0_MASK_HI``
-0x070   ``CORRECTED``    RO     reads corrected in the last run
-0x074   ``UNCORRECTED``  RO     uncorrectable reads in the last run
-0x078   ``RUN_CYCLES``   RO     ``clk`` cycles of the last run, from the
-                                cycle after the start pulse to the done
-                                pulse, saturating
+0x070   ``CORRECTED``    RO     31:0 reads corrected in the last run
+0x074   ``UNCORRECTED``  RO     31:0 uncorrectable reads in the last run
+0x078   ``RUN_CYCLES``   RO     31:0 ``clk`` cycles of the last run,
+                                saturating at 2^32 - 1. The count runs
+                                from the fifth ``clk`` edge after the
+                                ``pclk`` edge that accepts START to the
+                                done pulse, both edges counted. The done
+                                pulse comes 34 ``clk`` cycles after the
+                                last west transfer of a capture-only run,
+                                and 1 cycle after the last east transfer
+                                of a run that filters.
 0x07C   ``SATURATED``    RO     17:0 samples of the last run that were
                                 limited at a lane output and delivered on
                                 ``ftie``, both lanes together (version 2
@@ -237,7 +280,9 @@ START while ``BUSY``                    refused with ``pslverr``, the run goes
                                         on unchanged
 configuration write while ``BUSY``      refused with ``pslverr``, no change;
                                         the run uses the copy taken at START
-START while the main domain is in reset refused with ``pslverr``
+START while ``STATUS.MAIN_RESET`` is    refused with ``pslverr``. A START
+set                                     accepted before it rises ends with
+                                        ``ABORTED``.
 main reset during a run                 the main domain returns to rest: the
                                         run is lost, the east FIFOs are
                                         emptied, ``ftie_valid``,
@@ -265,6 +310,7 @@ west beats outside a capture phase      not taken (``tie_ready`` low)
 reset while a stream transfer is        the transfer may be withdrawn
 offered                                 (valid falls) within the reset
                                         latency of doc/plan.rst
-``win_ready`` low for long              ``ftie`` pauses once the result FIFO
-                                        is full; both resume when it drains
+``win_ready`` low for long              ``ftie`` pauses at a window end (Flow
+                                        control); both resume when the result
+                                        FIFO drains
 ======================================= =====================================

@@ -174,7 +174,7 @@ very different distances from ``z = 1``.
 
 * High-pass: ``c1`` and ``c2`` lie in ``[-2^-7, 2^-7)`` with a step of
   ``2^-30``. A second-order Butterworth high-pass has ``c1`` near
-  ``sqrt(2) * 2 pi fc / fs``, so corners up to ``fs / 1,137`` fit. At
+  ``sqrt(2) * 2 pi fc / fs``, so corners up to ``fs / 1,138`` fit. At
   ``fs / 5,000`` the loop gain ``1 + a1 + a2 = c1 + c2`` is about 1.6e-6, or
   1,700 steps, so the corner is set to better than 0.1%.
 * Low-pass: ``c1`` and ``c2`` lie in ``[-4, 4)`` with a step of ``2^-21``,
@@ -309,8 +309,9 @@ first-sample tag.
   (as seen in pclk), so a new START waits for the whole handshake.
 * ``STATUS.MAIN_RESET`` reads 1 while the APB domain is in reset, because an
   APB reset also holds the main domain. After an APB reset it stays 1 until
-  the main domain has left its reset and that has been synchronized back,
-  about three ``pclk`` periods, and START is refused until then.
+  the main domain has left its reset and that has been synchronized back
+  (interface specification, Response times), and START is refused until
+  then.
 * A run ends either with ``DONE`` or with ``ABORTED`` (``MAIN_RESET`` seen
   while ``req`` is still high), never both. ``DONE``, the counter copies and
   the fall of ``BUSY`` happen at one ``pclk`` edge, when the handshake is back
