@@ -90,7 +90,8 @@ checkout after the run (integration notes).
 CI (`make ci`) on a clean clone of commit 9bab1df (the layout of signoff-11 and its records)
 with an empty HOME passed all 17 steps in 2,040 s (34 minutes); an earlier run on dfd509c
 passed in 1,955 s beside a sign-off run; CI at the landing of b05524c passed in 1,913 s.
-Later commits change this README and the documents in doc/ only.
+A clean clone of 4eabb5f (the documents in doc/ corrected, layout unchanged) passed all 17
+steps in 2,196 s with an empty HOME. Later commits change this README only.
 
 Releases 1.0 (commit faa8957) and 1.1 (commit d115fa6) are signed off and are rebuilt from
 their own commits (doc/release.rst); a release's `signoff lock` compares with the lock that
